@@ -276,11 +276,15 @@ result is written. Decisions at write-back cost no FMA or function-unit
 operation. An operation that depends on a decision is not ready until the
 decision is made.
 
-Uncontended, a step takes at most 80 cycles from its state read to its
-write-back, so with eight steps in flight the lane keeps up one step every 12
-cycles while contention adds up to 16 cycles. ``FMA_PIPES`` may be 1, 2 or 3.
-The rates that the cycle model gives for each setting are listed in section
-6.
+A step must complete within 96 cycles from its state read to its
+write-back, so that eight steps in flight give one step every 12 cycles. The
+budget for the uncontended step is 80 cycles, which leaves 16 cycles for
+contention. The program as written takes 83 cycles uncontended on the
+quadratic branch and 80 on the exponential branch, three cycles over that
+budget on the quadratic branch. The throughput of section 6 still holds,
+because the loaded latency stays within 96 cycles at the measured mixes.
+``FMA_PIPES`` may be 1, 2 or 3. The rates that the cycle model gives for each
+setting are listed in section 6.
 
 4 Top
 =====
@@ -307,7 +311,8 @@ The seed word of generator g, component c, for physical lane L is
 takes part in a job when it is enabled and gets at least one path. The result
 of a job is formed when every lane that takes part has sent both reduction
 beats. Its counts are the sums of the lanes' counts, its sums the saturating
-sums of the lanes' sums, and its flags the OR of the lanes' flags.
+sums of the lanes' sums, and its flags the OR of the lanes' flags. A sum
+whose addition at the top saturates sets its own flag too.
 
 5 Host Derivation
 =================
@@ -324,8 +329,8 @@ gamma1 = gamma2 = 1/2, Andersen's constants are
 * A = K2 + K4 / 2.
 
 For kappa = 0 the host uses the limit (1 - ce) / kappa = dt. For xi = 0 the
-host sets rho to zero in K0, K1 and K2, because the correlation then has no
-effect, and the step takes the degenerate branch. ``tq`` is 2/1.5 and
+variance path is deterministic and rho / xi is undefined, so the host sets
+rho to zero in K0 to K4, and the step takes the degenerate branch. ``tq`` is 2/1.5 and
 ``tmax`` is 2^24.
 
 To keep payoffs near 1, the host divides spot and strike by the strike. The
@@ -342,7 +347,16 @@ table, with mixed branches and bank conflicts.
 ==============  ==============================  =========================
 ``FMA_PIPES``   Cycles per step, one lane       Path steps per 1,000 cycles
 ==============  ==============================  =========================
-1               (cycle model)                   (cycle model)
-2               (cycle model)                   (cycle model)
-3               (cycle model)                   (cycle model)
+1               20.97                           381
+2               11.46                           698
+3               11.16                           717
 ==============  ==============================  =========================
+
+The rates are for the standard parameter set (kappa 2, theta 0.04, xi 0.5,
+rho -0.7, v0 0.04, one year in 50 steps, 96 % quadratic steps) on a lane with
+1,024 paths, and the last column counts all eight lanes. They were produced
+by ``python3 scripts/seq_cycle_model.py``, which also runs forced mixes and
+8 and 16 paths. At ``FMA_PIPES`` = 2 the slowest case is a set with psi
+mostly above 1.5 (91 % exponential steps) on 8 paths, at 12.00 cycles per
+step. One FMA pipe is busy on every cycle, while from two pipes on the eight
+slots bind, because a step spends about 90 cycles in flight.
