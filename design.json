@@ -1,0 +1,76 @@
+{
+  "top": "mce_top",
+  "files": [
+    "rtl/mce_seq_pkg.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_sram_bank.sv",
+    "rtl/mce_rng.sv",
+    "rtl/mce_icdf_table.sv",
+    "rtl/mce_icdf.sv",
+    "rtl/mce_fma.sv",
+    "rtl/mce_func_table.sv",
+    "rtl/mce_func.sv",
+    "rtl/mce_seq.sv",
+    "rtl/mce_state.sv",
+    "rtl/mce_payoff.sv",
+    "rtl/mce_lane_ctrl.sv",
+    "rtl/mce_lane.sv",
+    "rtl/mce_job_seq.sv",
+    "rtl/mce_bcast.sv",
+    "rtl/mce_seed.sv",
+    "rtl/mce_reduce.sv",
+    "rtl/mce_result.sv",
+    "rtl/mce_csr.sv",
+    "rtl/mce_csr_cdc.sv",
+    "rtl/mce_core_regs.sv",
+    "rtl/mce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "mce_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mce_top/config.mk",
+    "sdc": [
+      "constraints/mce_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_path_steps_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# config.mk   Layout settings of the lane partition
+# ----------------------------------------------------------------------------
+
+MCE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MCE_LIB    := $(MCE_ROOT)/build/lib
+KIT        := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME     = mce_lane
+export DESIGN_NICKNAME = mce_lane
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+LANE_BUILD            ?= $(MCE_ROOT)/build/mce_lane
+export WORK_HOME       = $(LANE_BUILD)/flow
+
+export VERILOG_FILES   = $(LANE_BUILD)/synth/mce_lane.v
+export SDC_FILE        = $(MCE_ROOT)/constraints/mce_lane.sdc
+
+# ----------------------------------------------------------------------------
+# Library
+# ----------------------------------------------------------------------------
+
+# LVT is the primary flavour (taps, fill, ties); RVT and SLVT come as extra
+# views. Every Liberty file is the restricted set built into build/lib.
+export ASAP7_USE_VT       = LVT
+export CORNER             = WC
+export WC_NLDM_LIB_FILES  = $(sort $(wildcard $(MCE_LIB)/SS/*.lib))
+export TC_NLDM_LIB_FILES  = $(sort $(wildcard $(MCE_LIB)/TT/*.lib))
+export BC_NLDM_LIB_FILES  = $(sort $(wildcard $(MCE_LIB)/FF/*.lib))
+export WC_NLDM_DFF_LIB_FILE = $(MCE_LIB)/SS/asap7sc7p5t_SEQ_LVT_SS.lib
+export TC_NLDM_DFF_LIB_FILE = $(MCE_LIB)/TT/asap7sc7p5t_SEQ_LVT_TT.lib
+export BC_NLDM_DFF_LIB_FILE = $(MCE_LIB)/FF/asap7sc7p5t_SEQ_LVT_FF.lib
+
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x64.lef \
+                         $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS  = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+                         $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 1834 sites by 726 rows at 52%, derived in the floorplan document
+export DIE_AREA        = 0 0 100.116 197.10
+export CORE_AREA       = 0.54 0.54 99.576 196.56
+
+export FOOTPRINT_TCL       = $(MCE_ROOT)/flow/mce_lane/pins.tcl
+export POST_FLOORPLAN_TCL  = $(MCE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MCE_ROOT)/flow/mce_lane/macros.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(MCE_ROOT)/flow/mce_lane/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
+
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1

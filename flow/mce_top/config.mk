@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# config.mk   Layout settings of the engine top level
+# ----------------------------------------------------------------------------
+
+MCE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MCE_LIB    := $(MCE_ROOT)/build/lib
+KIT        := $(FLOW_HOME)/platforms/asap7
+TOP_FLOW   := $(MCE_ROOT)/flow/mce_top
+
+export DESIGN_NAME     = mce_top
+export DESIGN_NICKNAME = mce_top
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+TOP_BUILD             ?= $(MCE_ROOT)/build/mce_top
+LANE_VIEWS            ?= $(MCE_ROOT)/build/lane-views
+export WORK_HOME       = $(TOP_BUILD)/flow
+
+export VERILOG_FILES   = $(TOP_BUILD)/synth/mce_top.v
+export SDC_FILE        = $(MCE_ROOT)/constraints/mce_top.sdc
+
+# ----------------------------------------------------------------------------
+# Library
+# ----------------------------------------------------------------------------
+
+# The restricted set of build/lib, LVT first, as in the lane. The lane enters
+# as its abstract and one timing view per corner.
+export ASAP7_USE_VT       = LVT
+export CORNER             = WC
+export WC_NLDM_LIB_FILES  = $(sort $(wildcard $(MCE_LIB)/SS/*.lib))
+export TC_NLDM_LIB_FILES  = $(sort $(wildcard $(MCE_LIB)/TT/*.lib))
+export BC_NLDM_LIB_FILES  = $(sort $(wildcard $(MCE_LIB)/FF/*.lib))
+export WC_NLDM_DFF_LIB_FILE = $(MCE_LIB)/SS/asap7sc7p5t_SEQ_LVT_SS.lib
+export TC_NLDM_DFF_LIB_FILE = $(MCE_LIB)/TT/asap7sc7p5t_SEQ_LVT_TT.lib
+export BC_NLDM_DFF_LIB_FILE = $(MCE_LIB)/FF/asap7sc7p5t_SEQ_LVT_FF.lib
+
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib \
+                         $(LANE_VIEWS)/mce_lane_slow.lib
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x64.lef \
+                         $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                         $(LANE_VIEWS)/mce_lane.lef
+export ADDITIONAL_GDS  = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+                         $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/mce_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/mce_lane_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 6447 sites by 1342 rows, derived in the floorplan document
+export DIE_AREA        = 0 0 349.218 363.42
+export CORE_AREA       = 0.54 0.54 348.678 362.88
+
+export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(MCE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/bumps.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = 17
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/place_timing.tcl
+export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 0

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl   Top power grid on M8 and M9 over the lanes
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Mesh
+# ----------------------------------------------------------------------------
+
+# Straps of 1.6 um alternate VDD and VSS every 5.4 um on M8 and M9, so each
+# rail repeats every 10.8 um. The M8 phase puts one strap of each rail over
+# the rows of the central channel, whose short M5 straps have no other way up.
+set mesh_pitch 10.8
+set mesh_width 1.6
+set mesh_space [expr {$mesh_pitch / 2 - $mesh_width}]
+
+set channel_low [expr {[[[$block findInst u_lane0] getBBox] yMax] / double($dbu) + $::env(MACRO_ROWS_HALO_Y)}]
+set core_south  [expr {[$core yMin] / double($dbu)}]
+set m8_offset   [expr {fmod($channel_low + 1.0 - $core_south, $mesh_pitch)}]
+
+define_pdn_grid -name top -voltage_domains CORE
+
+# Rails and M5 straps of the top's own rows
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 2.0
+
+# V6 cuts at the default pitch stand 34 nm apart against 45 nm in the deck,
+# and V8 cuts need 0.114 um for the GDS, so both pitches are given.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# The lanes' M5 straps are their supply pins. Each M8 strap reaches every one
+# that it crosses with a stack through M6 and M7.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells mce_lane -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078

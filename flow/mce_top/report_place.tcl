@@ -1,0 +1,310 @@
+# ----------------------------------------------------------------------------
+# report_place.tcl   Placed top: timing, areas and floorplan checks
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(DESIGN_ODB)
+read_sdc $::env(DESIGN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set report [open $::env(REPORT_FILE) w]
+set faults {}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc fault {text} {
+    global faults
+    lappend faults $text
+}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+set lanes {}
+for {set index 0} {$index < 8} {incr index} {
+    set inst [$block findInst u_lane$index]
+    if {$inst eq "NULL"} {
+        fault "u_lane$index missing"
+        continue
+    }
+    lappend lanes $inst
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+        fault "u_lane$index is [$inst getOrient], not R0"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fault "u_lane$index is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "u_lane$index lies outside the core"
+    }
+    set expected_row [expr {$index < 4 ? "south" : "north"}]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$centre < ([$core yMin] + [$core yMax]) / 2 ? "south" : "north"}]
+    if {$row ne $expected_row} {
+        fault "u_lane$index is in the $row row"
+    }
+}
+
+# Neighbours west to east in a row, and the rows one above the other
+proc gap {a b axis} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {$axis eq "x"} {
+        return [um [expr {[$box_b xMin] - [$box_a xMax]}]]
+    }
+    return [um [expr {[$box_b yMin] - [$box_a yMax]}]]
+}
+
+set channels {}
+if {[llength $lanes] == 8} {
+    foreach row {0 4} {
+        for {set column 0} {$column < 3} {incr column} {
+            set west [lindex $lanes [expr {$row + $column}]]
+            set east [lindex $lanes [expr {$row + $column + 1}]]
+            lappend channels [list "[$west getName]-[$east getName]" [gap $west $east x]]
+        }
+    }
+    for {set column 0} {$column < 4} {incr column} {
+        set south [lindex $lanes $column]
+        set north [lindex $lanes [expr {$column + 4}]]
+        lappend channels [list "[$south getName]-[$north getName]" [gap $south $north y]]
+    }
+    foreach channel $channels {
+        lassign $channel pair width
+        if {$width <= 0} {
+            fault "lanes $pair overlap"
+        } elseif {$width > 12.0} {
+            fault "channel $pair is [format %.3f $width] um, over 12 um"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc pin_place {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        return {}
+    }
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set stream {job_valid job_ready}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend stream "job_data\[$bit\]"
+}
+lappend stream result_valid result_ready result_last
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend stream "result_data\[$bit\]"
+}
+
+set die [$block getDieArea]
+set previous -1
+foreach name $stream {
+    set place [pin_place $block $name]
+    if {![llength $place]} {
+        fault "pin $name not placed"
+        continue
+    }
+    lassign $place x y
+    if {$y != [$die yMin] && [um [expr {$y - [$die yMin]}]] > 0.5} {
+        fault "pin $name is not on the south edge"
+    }
+    if {$x <= $previous} {
+        fault "pin $name is out of the frozen order"
+    }
+    set previous $x
+}
+
+set middle [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+foreach name {core_clk core_rst_n} {
+    lassign [pin_place $block $name] x y
+    if {abs([um $x] - $middle) > 5.0 || [um [expr {$y - [$die yMin]}]] > 0.5} {
+        fault "pin $name is not at the middle of the south edge"
+    }
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(csr_|reg_clk|reg_rst_n|scan_)} $name]} {
+        lassign [pin_place $block $name] x y
+        if {$x eq "" || [um [expr {$x - [$die xMin]}]] > 0.5} {
+            fault "pin $name is not on the west edge"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    fault "$open_supplies supply pins on no net"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fault "$net grid: $message"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement and regions
+# ----------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+    fault "check_placement: $message"
+}
+
+proc box_area {box} {
+    lassign $box x1 y1 x2 y2
+    return [expr {[um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+}
+
+# Row area and standard-cell area inside a box, in um2
+proc fill_of {block box} {
+    lassign $box x1 y1 x2 y2
+    set rows 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set width  [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+        set height [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
+        if {$width > 0 && $height > 0} {
+            set rows [expr {$rows + [um $width] * [um $height]}]
+        }
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    return [list $rows $cells]
+}
+
+set areas {}
+foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    set box [lindex $boxes 0]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set outside 0
+    set members [$region getRegionInsts]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        if {$x < [$box xMin] || $y < [$box yMin] || $x + [$master getWidth] > [$box xMax] || $y + [$master getHeight] > [$box yMax]} {
+            incr outside
+        }
+    }
+    if {$outside} {
+        fault "[$region getName]: $outside of [llength $members] members outside"
+    }
+    lassign [fill_of $block $bounds] rows cells
+    lappend areas [list [$region getName] [llength $members] $rows $cells]
+}
+foreach place {south_strip central_channel} {
+    if {[$block findRegion $place] eq "NULL"} {
+        fault "region $place missing"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne "" ? $::env(SIGNOFF_MODE) : "flow"}]
+puts $report "Placed top in mode $mode, timing by estimated wires and ideal clocks, lanes by their views"
+puts $report [format "%-34s %s" "lane views" $::env(VIEW_SOURCE)]
+puts $report ""
+puts $report [format "%-34s %10s %10s" "Corner" "WNS (ps)" "TNS (ps)"]
+foreach corner {slow fast} {
+    set wns [worst_slack -max -corner $corner]
+    set tns [total_negative_slack -max -corner $corner]
+    puts $report [format "%-34s %10.1f %10.1f" "setup $corner" $wns $tns]
+}
+foreach corner {slow fast} {
+    set wns [worst_slack -min -corner $corner]
+    puts $report [format "%-34s %10.1f" "hold $corner" $wns]
+}
+set slow_wns [worst_slack -max -corner slow]
+puts $report [format "%-34s %s" "setup slow within 62 ps" [expr {$slow_wns >= -62.0 ? "met" : "missed"}]]
+
+puts $report ""
+puts $report [format "%-34s %8s %12s %12s %8s" "Region" "Members" "Rows (um2)" "Cells (um2)" "Fill"]
+foreach area $areas {
+    lassign $area name members rows cells
+    puts $report [format "%-34s %8d %12.1f %12.1f %7.1f%%" $name $members $rows $cells [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+}
+
+puts $report ""
+puts $report [format "%-34s %10s" "Channel" "Width (um)"]
+foreach channel $channels {
+    puts $report [format "%-34s %10.3f" {*}$channel]
+}
+
+puts $report ""
+set total_cells 0
+set total_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr total_cells
+        set total_area [expr {$total_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+puts $report [format "%-34s %10d" "standard cells" $total_cells]
+puts $report [format "%-34s %10.1f" "standard-cell area (um2)" $total_area]
+puts $report [format "%-34s %.3f x %.3f" "die (um)" [um [$die dx]] [um [$die dy]]]
+
+puts $report ""
+if {[llength $faults]} {
+    foreach text $faults {
+        puts $report "FAULT  $text"
+    }
+} else {
+    puts $report "floorplan checks: no fault"
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $::env(PATHS_FILE)
+report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -digits 1 >> $::env(PATHS_FILE)
+
+if {[llength $faults]} {
+    utl::error FLW 999 "[llength $faults] floorplan faults, see $::env(REPORT_FILE)"
+}
+utl::info FLW 998 "setup WNS at slow [format %.1f $slow_wns] ps; floorplan checks clean"

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# top.mk   Lane views and the top's floorplan and placement
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-views place-top picture-top
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+
+LANE_VIEWS      := build/lane-views
+LANE_VIEW_SDC   := $(LANE_VIEWS)/mce_lane_views.sdc
+LANE_VIEW_FILES := $(LANE_VIEWS)/mce_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/mce_lane_$(corner).lib)
+
+# The lane's latest stage. Until it is routed the views rest on estimated
+# wires, and before its clock tree on ideal clocks.
+LANE_VIEW_ODB ?= $(firstword $(wildcard $(addprefix $(LANE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+
+VIEW_LIBS_slow    = $(sort $(wildcard $(LIB)/SS/*.lib)) $(KIT)/lib/NLDM/fakeram_256x64.lib
+VIEW_LIBS_typical = $(sort $(wildcard $(LIB)/TT/*.lib)) $(KIT)/lib/NLDM/fakeram_256x64.lib
+VIEW_LIBS_fast    = $(sort $(wildcard $(LIB)/FF/*.lib)) $(KIT)/lib/NLDM/fakeram_256x64.lib
+
+# $(call lane_view,corner,LEF or nothing)
+define lane_view
+	PLATFORM_DIR=$(KIT) LANE_ODB=$(LANE_VIEW_ODB) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_CORNER=$(1) \
+	    VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_LIB=$(LANE_VIEWS)/mce_lane_$(1).lib VIEW_LEF=$(2) \
+	    $(call pnr_script,flow/mce_top/lane_views.tcl,$(LANE_VIEWS)/$(1).log)
+endef
+
+$(LANE_VIEWS)/views.key: FORCE | lib
+	$(call content_key,$(LANE_VIEW_ODB) $(LANE_SDC) flow/mce_top/lane_views.tcl $(LIB)/manifest.txt,$(LANE_VIEW_ODB))
+
+# One session for each corner: with several loaded, every view would take the
+# slow corner's clock-to-output. The driving cells are left out of the SDC,
+# since the model would count the clock port's driver into every arc.
+$(LANE_VIEW_FILES) &: $(LANE_VIEWS)/views.key
+	@test -n "$(LANE_VIEW_ODB)" || (echo "lane-views: no lane database in $(LANE_RESULTS)"; false)
+	grep -v '^[[:space:]]*set_driving_cell' $(LANE_SDC) > $(LANE_VIEW_SDC)
+	! grep -q set_driving_cell $(LANE_VIEW_SDC)
+	$(call lane_view,slow,$(LANE_VIEWS)/mce_lane.lef)
+	$(call lane_view,typical,)
+	$(call lane_view,fast,)
+	@grep -h "FLW-0941" $(LANE_VIEWS)/*.log
+
+lane-views: $(LANE_VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Top floorplan and placement
+# ----------------------------------------------------------------------------
+
+TOP_RESULTS := $(TOP)/flow/results/asap7/mce_top/base
+TOP_PLACED  := $(TOP)/layout/mce_top_placed.def
+TOP_REPORT  := $(TOP)/layout/place_report.txt
+TOP_PICTURE := $(TOP)/layout/mce_top_placed.png
+
+$(TOP)/place.key: FORCE | lib
+	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/*.tcl flow/mce_top/*) $(LIB)/manifest.txt $(LANE_VIEW_FILES),$(FLOW_DONT_USE))
+
+# $(call report_top,mode or nothing for the flow's,report,paths)
+define report_top
+	SIGNOFF_MODE=$(1) DESIGN_ODB=$(TOP_RESULTS)/3_place.odb DESIGN_SDC=$(TOP_SDC) PLATFORM_DIR=$(KIT) \
+	    SLOW_LIBS="$(VIEW_LIBS_slow) $(LANE_VIEWS)/mce_lane_slow.lib" \
+	    FAST_LIBS="$(VIEW_LIBS_fast) $(LANE_VIEWS)/mce_lane_fast.lib" \
+	    VIEW_SOURCE="$$(grep -h stage $(LANE_VIEWS)/mce_lane_slow.lib.source | tr -s ' ')" \
+	    REPORT_FILE=$(2) PATHS_FILE=$(3) \
+	    $(call pnr_script,flow/mce_top/report_place.tcl,$(basename $(2)).log)
+endef
+
+# The flow's stages are called by their do- targets, as for the lane
+$(TOP_PLACED): $(TOP)/place.key $(TOP_NETLIST) $(LANE_VIEW_FILES)
+	@mkdir -p $(TOP_RESULTS) $(TOP)/layout
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mce_top/config.mk TOP_BUILD=$(abspath $(TOP)) \
+	    LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    do-1_synth do-floorplan do-place > $(TOP)/layout/place.log 2>&1 || (tail -30 $(TOP)/layout/place.log; false)
+	$(call report_top,func,$(TOP_REPORT),$(TOP)/layout/place_paths.txt)
+	$(call report_top,,$(TOP)/layout/place_report_flow.txt,$(TOP)/layout/place_paths_flow.txt)
+	DESIGN_ODB=$(TOP_RESULTS)/3_place.odb DESIGN_DEF=$@ \
+	    $(call pnr_script,flow/write_def.tcl,$(TOP)/layout/write_def.log)
+	@cat $(TOP_REPORT)
+
+place-top: $(TOP_PLACED)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(KIT)/lef/fakeram_256x64.lef $(LANE_VIEWS)/mce_lane.lef
+
+$(TOP_PICTURE): $(TOP_PLACED)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    openroad -exit -no_splash flow/mce_top/picture.tcl > $(TOP)/layout/picture.log 2>&1 || (tail -20 $(TOP)/layout/picture.log; false)
+
+picture-top: $(TOP_PICTURE)

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# cell_audit.py   Removed-cell and SLVT audit of a netlist
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+KIT_CELL   = re.compile(r"^\w+_ASAP7_75t_(?P<vt>R|L|SL|SRAM)$")
+NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+KEYWORDS   = {"input", "output", "inout", "wire", "reg", "logic", "assign", "supply0",
+              "supply1", "tri", "parameter", "localparam", "genvar", "integer", "specify",
+              "defparam", "timescale"}
+VT_NAMES   = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+SLVT_LIMIT = 32.0
+
+
+# ----------------------------------------------------------------------------
+# Netlist readers
+# ----------------------------------------------------------------------------
+
+def read_verilog(path, top):
+    text = path.read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\\?\S+?)\s*[(#;](.*?)\bendmodule\b", text, flags=re.S):
+        name, body = match.group(1), match.group(2)
+        instances = Counter()
+        for statement in body.split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] in KEYWORDS or words[0].startswith("`"):
+                continue
+            master = words[0]
+            rest = statement.split(None, 1)[1].lstrip()
+            if rest.startswith("#"):
+                rest = re.sub(r"^#\s*\((?:[^()]|\([^()]*\))*\)", "", rest).lstrip()
+            if re.match(r"^(\\\S+|[A-Za-z_][\w$]*(\s*\[[^\]]*\])?)\s*\(", rest):
+                instances[master] += 1
+        modules[name] = instances
+
+    if not modules:
+        sys.exit(f"cell_audit: no module in {path}")
+    if top is None:
+        used = {master for instances in modules.values() for master in instances}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            sys.exit(f"cell_audit: give --top, candidates are {sorted(tops)}")
+        top = tops[0]
+    if top not in modules:
+        sys.exit(f"cell_audit: module {top} not in {path}")
+
+    flat = Counter()
+
+    def expand(module, count, depth):
+        if depth > 64:
+            sys.exit("cell_audit: hierarchy too deep")
+        for master, number in modules[module].items():
+            if master in modules:
+                expand(master, count * number, depth + 1)
+            else:
+                flat[master] += count * number
+
+    expand(top, 1, 0)
+    return flat
+
+
+def read_def(path):
+    flat = Counter()
+    inside = False
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "COMPONENTS":
+            inside = True
+            continue
+        if words[:2] == ["END", "COMPONENTS"]:
+            break
+        if inside and words[0] == "-" and len(words) >= 3:
+            flat[words[2]] += 1
+    if not flat:
+        sys.exit(f"cell_audit: no components in {path}")
+    return flat
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Audit a netlist against the restricted library.")
+    parser.add_argument("netlist", type=Path, help="gate-level Verilog or DEF")
+    parser.add_argument("--removed", type=Path, default=Path("build/lib/dont_use.txt"),
+                        help="removed-cell list written by restrict_lib.py")
+    parser.add_argument("--top", help="top module of a hierarchical netlist")
+    parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT)
+    parser.add_argument("--label", help="name printed with the results")
+    args = parser.parse_args()
+
+    if not args.removed.exists():
+        sys.exit(f"cell_audit: {args.removed} missing, build the library first")
+    removed = {line.strip() for line in args.removed.read_text().splitlines() if line.strip()}
+    if not removed:
+        sys.exit(f"cell_audit: {args.removed} is empty")
+
+    if args.netlist.suffix == ".def":
+        counts = read_def(args.netlist)
+    else:
+        counts = read_verilog(args.netlist, args.top)
+
+    label = args.label or args.netlist.name
+    by_vt = Counter()
+    others = Counter()
+    used_removed = Counter()
+    for master, number in counts.items():
+        if master in removed:
+            used_removed[master] += number
+        kit = KIT_CELL.match(master)
+        if kit is None:
+            others[master] += number
+        elif not NOT_COUNTED.match(master):
+            by_vt[kit["vt"]] += number
+
+    total = sum(by_vt.values())
+    if total == 0:
+        sys.exit(f"cell_audit: {label}: no standard cells counted")
+    slvt = 100.0 * by_vt["SL"] / total
+
+    # Results
+    print(f"cell_audit: {label}")
+    print(f"  standard cells      {total:8d}   (tap, fill and decap not counted)")
+    for vt in ("R", "L", "SL", "SRAM"):
+        if by_vt[vt]:
+            print(f"  {VT_NAMES[vt]:18s}  {by_vt[vt]:8d}   {100.0 * by_vt[vt] / total:5.1f}%")
+    for master, number in sorted(others.items()):
+        print(f"  other master        {number:8d}   {master}")
+    print(f"  removed cells used  {sum(used_removed.values()):8d}")
+    for master, number in sorted(used_removed.items()):
+        print(f"    {master:32s} {number:6d}")
+
+    failures = []
+    if used_removed:
+        failures.append(f"{sum(used_removed.values())} instances of {len(used_removed)} removed cells")
+    if slvt > args.slvt_limit:
+        failures.append(f"SLVT share {slvt:.1f}% over {args.slvt_limit:.0f}%")
+    if failures:
+        print(f"cell_audit: FAIL {label}: " + "; ".join(failures))
+        sys.exit(1)
+    print(f"cell_audit: PASS {label}: SLVT {slvt:.1f}%, no removed cell")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# mce_lane.toml   Sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/mce_lane.limits.toml"
+design  = "designs/mce_lane.json"
+
+[files]
+synth = "build/mce_lane/synth/mce_lane.v"
+def   = "build/mce_lane/layout/mce_lane.def"
+gds   = "build/mce_lane/layout/mce_lane.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Derived from the top's register, wire and skew in the floorplan document:
+# the top keeps 600 ps of each lane port path
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# Scan shift at 100 MHz, as at the engine's own ports
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mce_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mce_lane.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan cells after the floorplan and the chains are stitched after the first placement"
