@@ -134,3 +134,11 @@ floorplan-cases:
 	    --config tests/cases/floorplan_bad_lane.mk
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+.PHONY: test
+test:
+	$(PYTHON) scripts/ci_run.py

@@ -150,7 +150,10 @@ Index  Name         Value
 
 The job sequencer holds one descriptor of four beats while a job runs, so
 ``job_ready`` is high while that buffer has room and the engine is out of
-reset. Beats are taken in index order 0, 1, 2, 3. After a core reset, and
+reset. It drops for one cycle after a beat is taken when beat 3 comes next,
+and stays low while a complete descriptor is held. A job starts about 70
+cycles after the previous result is formed (path split, four descriptor
+beats, seed beats and the start beat). Beats are taken in index order 0, 1, 2, 3. After a core reset, and
 whenever a beat arrives with an index other than the one expected, the
 sequencer drops beats until a beat with index 0 arrives, and sets the sticky
 framing error (register ``ERROR``, bit 0). A beat with index 0 always starts a
@@ -256,6 +259,15 @@ Address   Name             Access  Reset         Content
 0x0020    ``CYCLES_HI``    RO      0             bits [63:32]
 ========  ===============  ======  ============  ==================================================
 
+``STATUS`` bit 0 is high from a job's start until its last result beat
+transfers, and bit 1 while a complete descriptor is held and not yet
+started. ``JOBS`` counts when a result's last beat transfers. ``STEPS`` adds
+the quadratic and exponential counts of each job that ran, and ``CYCLES``
+counts from a job's start until its result is formed. ``ERROR`` bits 1 to 4
+are raised when the result of the job is formed, and bit 0 when a beat is
+dropped. A rejected job's result carries zero sums and counts, and flags 5
+to 8 are zero.
+
 ``STEPS_LO`` and ``STEPS_HI`` are read separately, so a host that needs a
 consistent 64-bit value reads the high word, the low word and the high word
 again. The same holds for the cycle counter. A write of 1 to an ``ERROR`` bit
@@ -296,12 +308,16 @@ sequencer expects an index-0 beat (section 2.3). The register side keeps
 working: a read of ``ID`` returns its value, a read of ``STATUS`` returns
 0x00010000, other reads return zero and writes are dropped. An access that was
 in progress on the core side when the reset began completes in the same way.
+The register side learns of the reset through a synchronizer, so it answers
+as in reset from up to 3 ``core_clk`` and 3 ``reg_clk`` cycles after the
+reset begins until as long after it ends. A host that writes soon after a
+core reset reads ``STATUS`` until bit 16 is 0 first.
 
 4.3 Register reset alone
 ------------------------
 
 While the register domain is in reset, ``csr_ack`` is low and requests are
-ignored. The core side is not affected: jobs run, results are sent, and core
+ignored. A request that is still held when the reset ends is served. The core side is not affected: jobs run, results are sent, and core
 registers keep their values. A core-side access that was in progress is
 completed on the core side, but no acknowledge is given, and a write in that
 access either takes effect or not, which the host cannot tell. The first

@@ -58,22 +58,31 @@ top's own core flip-flops, and chain 16 holds the ``reg_clk`` flip-flops.
 3.1 Units
 ---------
 
-The lane contains the units listed in the following table. The cell counts
-are the plan's estimates at ``FMA_PIPES`` = 2, to be replaced by the first
-synthesis.
+The lane contains the units listed in the following table, with the plan's
+estimate of each unit's cell count at ``FMA_PIPES`` = 2 and the count of the
+synthesis at the slow corner with the restricted library (run 002 in the run
+table). The lane comes to about 55,700 cells against the plan's 31,500,
+mostly because the operand store holds eleven words a slot (2,816
+flip-flops, each word behind its own clock gate, with its write and read
+multiplexers) and because the coefficient ROMs of the function unit and the
+inverse-normal stage synthesize to about 3,700 and 1,800 cells. The lane's
+outline is derived from this count in the Magdalena-MCE Floorplan and
+Clocking.
 
-=================  ================================================================  ======
-Unit               Function                                                          Cells
-=================  ================================================================  ======
-``mce_rng``        two taus88 generators, variance draw and price draw, draw queue    1,300
-``mce_icdf``       inverse-normal stage shared by both generators                     1,500
-``mce_fma``        FP32 fused multiply-add, 4 stages, ``FMA_PIPES`` copies             5,500
-``mce_func``       reciprocal, square root, logarithm, exponential, 6 stages          4,000
-``mce_seq``        step sequencer: eight slots, operand store, picks, write-back      9,000
-``mce_state``      four ``mce_sram_bank`` (256 x 64), hold buffers                    1,800
-``mce_payoff``     payoff check, fixed-point conversion, sums and counts              1,400
-``mce_lane_ctrl``  broadcast capture, coefficients, path and step order, status       1,500
-=================  ================================================================  ======
+=================  ================================================================  ======  ==========
+Unit               Function                                                          Plan    Synthesis
+=================  ================================================================  ======  ==========
+``mce_rng``        two taus88 generators, variance draw and price draw                1,300         582
+``mce_icdf``       inverse-normal stage shared by both generators, draw queue         1,500       5,329
+``mce_fma``        FP32 fused multiply-add, 4 stages, two copies                     11,000       7,280
+``mce_func``       reciprocal, square root, logarithm, exponential, 6 stages          4,000       9,323
+``mce_seq``        step sequencer: eight slots, operand store, picks, write-back      9,000      26,670
+``mce_state``      four ``mce_sram_bank`` (256 x 64)                                  1,800         330
+``mce_payoff``     payoff check, fixed-point conversion, sums and counts              1,400       1,929
+``mce_lane_ctrl``  broadcast capture, coefficients, path and step order, status       1,500       1,838
+``mce_lane``       port registers                                                         -         754
+Total                                                                                31,500      55,700
+=================  ================================================================  ======  ==========
 
 3.2 Paths and state
 -------------------
@@ -272,39 +281,49 @@ slot is older when its step started earlier. The issue decision (the ready
 check across the eight slots, the pick and the operand select) takes one
 cycle. A result wakes the operations that need it from the last execute
 stage, so a dependent operation can be picked in the cycle in which the
-result is written. Decisions at write-back cost no FMA or function-unit
+result is written. In the RTL the decision is pipelined as a pick stage and
+an operand-select stage. A dependent is picked one cycle before its operand
+is written and takes it from the unit's output, so the distance from one
+pick to a dependent pick is that of a one-cycle decision: 5 cycles behind an
+FMA operation and 7 behind a function-unit operation. The function unit's
+reciprocal and logarithm of ``d`` and ``bma`` may be issued before the drift
+decision, and their results are dropped on the uncorrected drift. Decisions at write-back cost no FMA or function-unit
 operation. An operation that depends on a decision is not ready until the
 decision is made.
 
 A step must complete within 96 cycles from its state read to its
 write-back, so that eight steps in flight give one step every 12 cycles. The
 budget for the uncontended step is 80 cycles, which leaves 16 cycles for
-contention. The program as written takes 83 cycles uncontended on the
-quadratic branch and 80 on the exponential branch, three cycles over that
-budget on the quadratic branch. The throughput of section 6 still holds,
-because the loaded latency stays within 96 cycles at the measured mixes.
+contention. The program's longest chain is 81 cycles on the quadratic
+branch, and the RTL takes 85 cycles uncontended from the accepted state read
+to the write-back (the chain, one cycle for the branch decision, two to the
+first pick and one for the write-back register), so it misses that budget by
+five cycles. The throughput of section 6 still holds, because the loaded
+latency averages 91 cycles at the standard mix.
 ``FMA_PIPES`` may be 1, 2 or 3. The rates that the cycle model gives for each
 setting are listed in section 6.
 
 4 Top
 =====
 
-The top contains the units listed in the following table, with first
-estimates of their cell counts.
+The top contains the units listed in the following table, with the plan's
+estimate and the count of the first synthesis, lanes left out.
 
-=================  ==============================================================  ======
-Unit               Function                                                        Cells
-=================  ==============================================================  ======
-``mce_job_seq``    descriptor capture, framing and field checks, path split,        2,800
+=================  ==============================================================  ======  ==========
+Unit               Function                                                        Plan    Synthesis
+=================  ==============================================================  ======  ==========
+``mce_job_seq``    descriptor capture, framing and field checks, path split,        2,800       2,604
                    job start and completion
-``mce_bcast``      broadcast of descriptor beats and seeds, one register stage      2,000
+``mce_bcast``      broadcast of descriptor beats and seeds, one register stage      2,000       1,932
                    per row
-``mce_seed``       per-lane seed words from the job seed                            1,200
-``mce_reduce``     reduction registers, saturating adder tree, counts and flags     3,200
-``mce_result``     result beats and output stage                                      800
-``mce_csr``        register block on ``reg_clk``                                    1,700
-``mce_csr_cdc``    request and acknowledge crossing to the core side                1,000
-=================  ==============================================================  ======
+``mce_seed``       per-lane seed words from the job seed                            1,200         977
+``mce_reduce``     reduction registers, saturating adder tree, counts and flags     3,200       6,170
+``mce_result``     result beats and output stage                                      800         606
+``mce_csr``        register block on ``reg_clk``                                    1,700         155
+``mce_csr_cdc``    request and acknowledge crossing                                 1,000         266
+``mce_core_regs``  core-side registers and counters                                     -       1,192
+Total                                                                              12,700      13,942
+=================  ==============================================================  ======  ==========
 
 The seed word of generator g, component c, for physical lane L is
 ``seed_word(seed, L, g, c)`` as the Magdalena-MCE Numerics defines it. A lane

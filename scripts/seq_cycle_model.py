@@ -413,7 +413,7 @@ def check(report, harness, settings_options=None, goal=12.0, trace_steps=50):
         result = simulate([code, code], 1, 2, settings, programs)
         latency = result["latencies"][0]
         print(f"branch {code}: {latency} cycles from state read to write-back, uncontended")
-        report(f"uncontended latency of branch {code} within {LATENCY_BUDGET} cycles",
+        report(f"seq_uncontended_latency: branch {code} within {LATENCY_BUDGET} cycles",
                latency <= LATENCY_BUDGET)
 
     rows = run_table(model_mixes(harness, trace_steps), [8, 16, 1024], [2],
