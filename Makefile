@@ -108,8 +108,7 @@ synth-top: $(TOP_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/mce_top.toml --early $(TOP_NETLIST)
 
-place-top:
-	@echo "place-top: the top is laid out from the lane's views, which are not built yet"; false
+include flow/mce_top/top.mk
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -15,9 +15,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "mce_lane"
-lef  = "build/mce_lane/views/mce_lane.lef"
+lef  = "build/lane-views/mce_lane.lef"
 gds  = "build/mce_lane/layout/mce_lane.gds"
-lib  = { slow = "build/mce_lane/views/mce_lane_slow.lib", typical = "build/mce_lane/views/mce_lane_typical.lib", fast = "build/mce_lane/views/mce_lane_fast.lib" }
+lib  = { slow = "build/lane-views/mce_lane_slow.lib", typical = "build/lane-views/mce_lane_typical.lib", fast = "build/lane-views/mce_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

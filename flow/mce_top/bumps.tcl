@@ -8,10 +8,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set m9    [$tech findLayer M9]
 
-# VDD and VSS bumps alternate on a square grid of 31.8 um, so each rail
-# repeats every 45 um along the diagonals. The array is centred on the die
+# VDD and VSS bumps alternate on a square grid of 28.3 um, so each rail
+# repeats every 40 um along the diagonals. The array is centred on the die
 # and keeps 8 um from its edges.
-set bump_pitch 31.8
+set bump_pitch 28.3
 set pad_length 16.0
 set edge_clear 8.0
 

@@ -50,19 +50,22 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x64.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 6447 sites by 1342 rows, derived in the floorplan document
-export DIE_AREA        = 0 0 349.218 363.42
-export CORE_AREA       = 0.54 0.54 348.678 362.88
+# 8079 sites by 1606 rows, as derived in the Magdalena-MCE Floorplan and
+# Clocking, section 5.1
+export DIE_AREA  = 0 0 437.346 434.70
+export CORE_AREA = 0.54 0.54 436.806 434.16
 
-export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL  = $(MCE_ROOT)/flow/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(MCE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/lanes.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
-export MACRO_PLACE_HALO    = 1 1
-export MACRO_ROWS_HALO_X   = 1
-export MACRO_ROWS_HALO_Y   = 1
-export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL        = $(TOP_FLOW)/bumps.tcl
+export POST_TAPCELL_TCL     = $(TOP_FLOW)/channels.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/bumps.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -75,8 +78,8 @@ export MAX_ROUTING_LAYER     = M7
 export SCAN_CHAINS                   = 17
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
-export PRE_GLOBAL_PLACE_TCL          = $(TOP_FLOW)/place_timing.tcl
-export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_timing.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1

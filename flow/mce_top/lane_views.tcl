@@ -12,16 +12,26 @@ read_db $::env(LANE_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(LANE_ODB)]]
 
 # ----------------------------------------------------------------------------
 # Parasitics and clock
 # ----------------------------------------------------------------------------
 
-set spef [file rootname $::env(LANE_ODB)].spef
-if {[file exists $spef]} {
+# Extracted wires once the lane is routed, the flow's own SPEF first
+set stem [file rootname $::env(LANE_ODB)]
+set spef ""
+foreach name [list ${stem}_$::env(VIEW_CORNER).spef $stem.spef] {
+    if {[file exists $name]} {
+        set spef $name
+        break
+    }
+}
+if {$spef ne ""} {
     read_spef $spef
+    set wires "from [file tail $spef]"
+} elseif {[regexp {^[56]_} $stage]} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set wires "extracted"
 } else {
     estimate_parasitics -placement

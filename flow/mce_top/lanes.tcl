@@ -38,9 +38,11 @@ set lane_height [expr {[$master getHeight] / double($dbu)}]
 
 # Columns start on a multiple of 0.144 um, where the M3 and M5 tracks of the
 # lane meet those of the top, so that every lane pin is on a top track. The
-# column pitch of 90 um leaves channels of 11.916 um.
-set column_start 0.576
-set column_pitch 90.0
+# column pitch is the largest multiple of 0.144 um that keeps the channels
+# at 12 um or less.
+set track_step   0.144
+set column_start [expr {$track_step * ceil([$core xMin] / double($dbu) / $track_step)}]
+set column_pitch [expr {$track_step * floor(($lane_width + 12.0) / $track_step)}]
 
 # The south strip is 27.54 um of rows, the central channel 11.88 um, and the
 # north row ends at the core's north edge.
@@ -63,4 +65,5 @@ set east_edge [expr {$column_start + 3 * $column_pitch + $lane_width}]
 if {$east_edge > [$core xMax] / double($dbu)} {
     utl::error FLW 964 "east lanes end at [format %.3f $east_edge] um, past the core"
 }
-utl::info FLW 965 "placed 8 lanes of [format %.3f $lane_width] x [format %.3f $lane_height] um, central channel [format %.3f $channel] um"
+utl::info FLW 965 [format "placed 8 lanes of %.3f x %.3f um, columns every %.3f um, central channel %.3f um" \
+    $lane_width $lane_height $column_pitch $channel]

@@ -16,10 +16,13 @@ set core  [$block getCoreArea]
 # Mesh
 # ----------------------------------------------------------------------------
 
-# Straps of 1.6 um alternate VDD and VSS every 5.4 um on M8 and M9, so each
-# rail repeats every 10.8 um. The M8 phase puts one strap of each rail over
-# the rows of the central channel, whose short M5 straps have no other way up.
-set mesh_pitch 10.8
+# Straps of 1.6 um alternate VDD and VSS every 2.7 um on M8 and M9, so each
+# rail repeats every 5.4 um. At 0.8 W a mesh of half this density, with the
+# lane's M5 straps of 0.12 um every 5.4 um in the top's rows, dropped 55 mV in
+# the south strip and 21 mV at the lanes. The M8 phase puts a strap of each
+# rail over the rows of the central channel, whose short M5 straps have no
+# other way up.
+set mesh_pitch 5.4
 set mesh_width 1.6
 set mesh_space [expr {$mesh_pitch / 2 - $mesh_width}]
 
@@ -32,7 +35,7 @@ define_pdn_grid -name top -voltage_domains CORE
 # Rails and M5 straps of the top's own rows
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.5
 
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 2.0

@@ -10,7 +10,7 @@ read_def $::env(PICTURE_DEF)
 # Cells and lanes first, with the supply nets hidden, then the grid alone
 proc draw_pictures {} {
     set die [[ord::get_db_block] getDieArea]
-    set resolution [expr {[ord::dbu_to_microns [$die dy]] / 1400.0}]
+    set resolution [expr {[ord::dbu_to_microns [$die dy]] / 2400.0}]
     set stem [file rootname $::env(PICTURE_PNG)]
 
     gui::fit

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# regions.tcl   Row register regions and channel densities
+# regions.tcl   Row registers in the south strip and central channel
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -67,27 +67,6 @@ proc lane_member {name lanes} {
 set places [dict create \
     south_strip     [dict create box $strip_box   row 0 lanes {0 1 2 3}] \
     central_channel [dict create box $channel_box row 1 lanes {4 5 6 7}]]
-
-# ----------------------------------------------------------------------------
-# Channels
-# ----------------------------------------------------------------------------
-
-# Left free, the placer fills the channels between columns with the
-# reduction tree, halfway between the row registers, and leaves the south
-# strip nearly empty. They are held to a tenth, for repeaters. Each blockage
-# starts past the row halo and the end caps, which are fixed and may not lie
-# under one.
-set column_density 10
-set clear [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]
-
-foreach row {0 4} {
-    for {set column 0} {$column < 3} {incr column} {
-        set west [[$block findInst u_lane[expr {$row + $column}]] getBBox]
-        set east [[$block findInst u_lane[expr {$row + $column + 1}]] getBBox]
-        create_blockage -region [list [expr {[$west xMax] / double($dbu) + $clear}] [expr {[$west yMin] / double($dbu)}] \
-            [expr {[$east xMin] / double($dbu) - $clear}] [expr {[$west yMax] / double($dbu)}]] -max_density $column_density
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Regions

@@ -45,6 +45,10 @@ for {set index 0} {$index < 8} {incr index} {
     if {[$inst getOrient] ne "R0"} {
         fault "u_lane$index is [$inst getOrient], not R0"
     }
+    # Lane pins land on the top's M3 and M5 tracks only from a column on 0.144 um
+    if {([$box xMin] % round(0.144 * $dbu)) != 0} {
+        fault "u_lane$index at x [um [$box xMin]] is off the 0.144 um pin grid"
+    }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fault "u_lane$index is [$inst getPlacementStatus], not fixed"
     }
@@ -173,6 +177,155 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Cells not to use
+# ----------------------------------------------------------------------------
+
+set barred 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $::env(DONT_USE_CELLS) {
+        # Scan and clock-gate cells come from the swap and the RTL only
+        if {[string match $pattern $master] && ![string match {SDF*} $pattern] && ![string match {ICG*} $pattern]} {
+            incr barred
+            break
+        }
+    }
+}
+if {$barred} {
+    fault "$barred instances of cells not to use"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Port that clocks a pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set inst [$term getInst]
+                set clock_pin [$inst findITerm CLK]
+                if {$clock_pin eq "NULL"} {
+                    set clock_pin [$inst findITerm A]
+                }
+                if {$clock_pin ne "NULL"} {
+                    set next [$clock_pin getNet]
+                }
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Scan inputs and outputs that a net reaches through buffers and inverters
+proc chain_sinks {net} {
+    set queue [list $net]
+    set seen {}
+    set sinks {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $seen} {
+            continue
+        }
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend sinks [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend sinks [list flop $inst]
+            } elseif {$master eq "mce_lane" && [string match scan_in* $pin]} {
+                lappend sinks [list lane $inst $pin]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+set chain_lengths {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fault "chain $chain has no scan input"
+        continue
+    }
+    set clock [expr {$chain < 16 ? "core_clk" : "reg_clk"}]
+    set expected_lanes {}
+    if {$chain < 16} {
+        set first [expr {2 * ($chain % 2)}]
+        set expected_lanes [list "u_lane[expr {$chain / 2}] scan_in\[$first\]" "u_lane[expr {$chain / 2}] scan_in\[[expr {$first + 1}]\]"]
+    }
+    set net [$bterm getNet]
+    set flops 0
+    set lanes_seen {}
+    set last_flop ""
+    set ended ""
+    for {set step 0} {$step < 100000} {incr step} {
+        set sinks [chain_sinks $net]
+        if {[llength $sinks] != 1} {
+            fault "chain $chain splits or stops after $flops flops ([llength $sinks] next stages)"
+            break
+        }
+        lassign [lindex $sinks 0] kind object pin
+        if {$kind eq "port"} {
+            set ended $object
+            break
+        }
+        if {$kind eq "lane"} {
+            lappend lanes_seen "[$object getName] $pin"
+            set net [[$object findITerm [string map {scan_in scan_out} $pin]] getNet]
+            set last_flop ""
+        } else {
+            incr flops
+            if {[clock_port [$object findITerm CLK]] ne $clock} {
+                fault "chain $chain holds [$object getName], which is not on $clock"
+            }
+            set net [[$object findITerm QN] getNet]
+            set last_flop [$object getName]
+        }
+        if {$net eq "NULL"} {
+            fault "chain $chain is open after $flops flops"
+            break
+        }
+    }
+    if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
+        fault "chain $chain ends on $ended"
+    }
+    if {$lanes_seen ne $expected_lanes} {
+        fault "chain $chain passes lane chains {$lanes_seen}, not {$expected_lanes}"
+    }
+    if {[string match *stage1_q* $last_flop]} {
+        fault "chain $chain ends on the synchronizer stage $last_flop"
+    }
+    lappend chain_lengths $flops
+}
+
+# ----------------------------------------------------------------------------
 # Placement and regions
 # ----------------------------------------------------------------------------
 
@@ -213,8 +366,7 @@ proc fill_of {block box} {
 
 set areas {}
 foreach region [$block getRegions] {
-    set boxes [$region getBoundaries]
-    set box [lindex $boxes 0]
+    set box [lindex [$region getBoundaries] 0]
     set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set outside 0
     set members [$region getRegionInsts]
@@ -229,7 +381,19 @@ foreach region [$block getRegions] {
         fault "[$region getName]: $outside of [llength $members] members outside"
     }
     lassign [fill_of $block $bounds] rows cells
-    lappend areas [list [$region getName] [llength $members] $rows $cells]
+    lappend areas [list "[$region getName] registers" [llength $members] $rows $cells]
+}
+
+# Whole strip and channel, taps and buffers included
+set south_lane [$block findInst u_lane0]
+set north_lane [$block findInst u_lane4]
+if {$south_lane ne "NULL" && $north_lane ne "NULL"} {
+    set strip [list [$core xMin] [$core yMin] [$core xMax] [[$south_lane getBBox] yMin]]
+    set central [list [$core xMin] [[$south_lane getBBox] yMax] [$core xMax] [[$north_lane getBBox] yMin]]
+    lassign [fill_of $block $strip] rows cells
+    set areas [linsert $areas 0 [list "south strip" - $rows $cells]]
+    lassign [fill_of $block $central] rows cells
+    lappend areas [list "central channel" - $rows $cells]
 }
 foreach place {south_strip central_channel} {
     if {[$block findRegion $place] eq "NULL"} {
@@ -242,8 +406,17 @@ foreach place {south_strip central_channel} {
 # ----------------------------------------------------------------------------
 
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne "" ? $::env(SIGNOFF_MODE) : "flow"}]
-puts $report "Placed top in mode $mode, timing by estimated wires and ideal clocks, lanes by their views"
-puts $report [format "%-34s %s" "lane views" $::env(VIEW_SOURCE)]
+puts $report "Placed top in mode $mode, timing by estimated wires and ideal clocks"
+set file [open $::env(VIEW_SOURCE)]
+set source [read $file]
+close $file
+set stage [lindex [regexp -inline -line {^stage\s+(\S+)} $source] 1]
+if {$stage ne "6_final"} {
+    puts $report "Lanes timed by views of an unrouted lane: every figure below is an estimate"
+}
+foreach line [split [string trim $source] "\n"] {
+    puts $report [format "%-34s %s" "lane view [lindex $line 0]" [lrange $line 1 end]]
+}
 puts $report ""
 puts $report [format "%-34s %10s %10s" "Corner" "WNS (ps)" "TNS (ps)"]
 foreach corner {slow fast} {
@@ -259,11 +432,14 @@ set slow_wns [worst_slack -max -corner slow]
 puts $report [format "%-34s %s" "setup slow within 62 ps" [expr {$slow_wns >= -62.0 ? "met" : "missed"}]]
 
 puts $report ""
-puts $report [format "%-34s %8s %12s %12s %8s" "Region" "Members" "Rows (um2)" "Cells (um2)" "Fill"]
+puts $report [format "%-34s %8s %12s %12s %8s" "Area" "Members" "Rows (um2)" "Cells (um2)" "Fill"]
 foreach area $areas {
     lassign $area name members rows cells
-    puts $report [format "%-34s %8d %12.1f %12.1f %7.1f%%" $name $members $rows $cells [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+    puts $report [format "%-34s %8s %12.1f %12.1f %7.1f%%" $name $members $rows $cells [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
 }
+
+puts $report ""
+puts $report [format "%-34s %s" "scan chain flops, 0 to 16" $chain_lengths]
 
 puts $report ""
 puts $report [format "%-34s %10s" "Channel" "Width (um)"]
@@ -303,6 +479,15 @@ report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_c
     -fields {fanout capacitance slew} -digits 1 > $::env(PATHS_FILE)
 report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 \
     -digits 1 >> $::env(PATHS_FILE)
+
+# In the flow mode, scan_en is timed at the functional period, which neither
+# mode of use asks of it. Its paths are set aside here for a second figure.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+    set report [open $::env(REPORT_FILE) a]
+    puts $report [format "%-34s %10.1f %10.1f" "setup slow, scan_en set aside" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+    close $report
+}
 
 if {[llength $faults]} {
     utl::error FLW 999 "[llength $faults] floorplan faults, see $::env(REPORT_FILE)"

@@ -8,7 +8,6 @@
 global_placement -density $::env(PLACE_DENSITY)
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr {$chain_count - 1}]
 

@@ -2,7 +2,7 @@
 # top.mk   Lane views and the top's floorplan and placement
 # ----------------------------------------------------------------------------
 
-.PHONY: lane-views place-top picture-top
+.PHONY: lane-views place-top picture-top ir-top place-top-cases
 
 # ----------------------------------------------------------------------------
 # Lane views
@@ -53,17 +53,21 @@ TOP_PLACED  := $(TOP)/layout/mce_top_placed.def
 TOP_REPORT  := $(TOP)/layout/place_report.txt
 TOP_PICTURE := $(TOP)/layout/mce_top_placed.png
 
-$(TOP)/place.key: FORCE | lib
-	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/*.tcl flow/mce_top/*) $(LIB)/manifest.txt $(LANE_VIEW_FILES),$(FLOW_DONT_USE))
+# Scripts that only read the placed top stay out of the key
+TOP_FLOW_FILES = $(filter-out %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estimate.tcl %/bad_floorplan.tcl,\
+                   $(wildcard flow/*.tcl flow/mce_top/*))
 
-# $(call report_top,mode or nothing for the flow's,report,paths)
+$(TOP)/place.key: FORCE | lib
+	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(LIB)/manifest.txt $(LANE_VIEW_FILES),$(FLOW_DONT_USE))
+
+# $(call report_top,mode or nothing for the flow's,database,report,paths)
 define report_top
-	SIGNOFF_MODE=$(1) DESIGN_ODB=$(TOP_RESULTS)/3_place.odb DESIGN_SDC=$(TOP_SDC) PLATFORM_DIR=$(KIT) \
+	SIGNOFF_MODE=$(1) DESIGN_ODB=$(2) DESIGN_SDC=$(TOP_SDC) PLATFORM_DIR=$(KIT) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    SLOW_LIBS="$(VIEW_LIBS_slow) $(LANE_VIEWS)/mce_lane_slow.lib" \
 	    FAST_LIBS="$(VIEW_LIBS_fast) $(LANE_VIEWS)/mce_lane_fast.lib" \
-	    VIEW_SOURCE="$$(grep -h stage $(LANE_VIEWS)/mce_lane_slow.lib.source | tr -s ' ')" \
-	    REPORT_FILE=$(2) PATHS_FILE=$(3) \
-	    $(call pnr_script,flow/mce_top/report_place.tcl,$(basename $(2)).log)
+	    VIEW_SOURCE=$(LANE_VIEWS)/mce_lane_slow.lib.source \
+	    REPORT_FILE=$(3) PATHS_FILE=$(4) \
+	    $(call pnr_script,flow/mce_top/report_place.tcl,$(basename $(3)).log)
 endef
 
 # The flow's stages are called by their do- targets, as for the lane
@@ -74,13 +78,42 @@ $(TOP_PLACED): $(TOP)/place.key $(TOP_NETLIST) $(LANE_VIEW_FILES)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mce_top/config.mk TOP_BUILD=$(abspath $(TOP)) \
 	    LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    do-1_synth do-floorplan do-place > $(TOP)/layout/place.log 2>&1 || (tail -30 $(TOP)/layout/place.log; false)
-	$(call report_top,func,$(TOP_REPORT),$(TOP)/layout/place_paths.txt)
-	$(call report_top,,$(TOP)/layout/place_report_flow.txt,$(TOP)/layout/place_paths_flow.txt)
+	$(call report_top,func,$(TOP_RESULTS)/3_place.odb,$(TOP_REPORT),$(TOP)/layout/place_paths.txt)
+	$(call report_top,,$(TOP_RESULTS)/3_place.odb,$(TOP)/layout/place_report_flow.txt,$(TOP)/layout/place_paths_flow.txt)
 	DESIGN_ODB=$(TOP_RESULTS)/3_place.odb DESIGN_DEF=$@ \
 	    $(call pnr_script,flow/write_def.tcl,$(TOP)/layout/write_def.log)
 	@cat $(TOP_REPORT)
 
 place-top: $(TOP_PLACED)
+
+# A placed top broken once for each check must fail them all
+place-top-cases: $(TOP_PLACED)
+	@mkdir -p $(TOP)/cases
+	DESIGN_ODB=$(TOP_RESULTS)/3_place.odb BAD_ODB=$(TOP)/cases/bad_place.odb \
+	    $(call pnr_script,flow/mce_top/bad_floorplan.tcl,$(TOP)/cases/bad_floorplan.log)
+	! $(call report_top,func,$(TOP)/cases/bad_place.odb,$(TOP)/cases/report.txt,$(TOP)/cases/paths.txt)
+	@for fault in "u_lane4-u_lane5 is" "out of the frozen order" "supply pins on no net" \
+	              "central_channel: 1 of" "chain .* stops" "cells not to use"; do \
+	    grep -q "FAULT.*$$fault" $(TOP)/cases/report.txt || { echo "place-top-cases: no fault '$$fault'"; exit 1; }; \
+	done
+	@grep FAULT $(TOP)/cases/report.txt
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+
+# Power as in the Magdalena-MCE Floorplan and Clocking, section 4.2: the top
+# takes what is left of 0.8 W after eight lanes of 92 mW
+IR_LANE_MW  ?= 92
+IR_TOP_MW   ?= 64
+IR_REPORT   := $(TOP)/layout/ir_report.txt
+
+ir-top: $(TOP_PLACED)
+	DESIGN_ODB=$(TOP_RESULTS)/3_place.odb DESIGN_SDC=$(TOP_SDC) PLATFORM_DIR=$(KIT) \
+	    TYPICAL_LIBS="$(VIEW_LIBS_typical) $(LANE_VIEWS)/mce_lane_typical.lib" \
+	    LANE_MW=$(IR_LANE_MW) TOP_MW=$(IR_TOP_MW) IR_LIMIT_PCT=2.0 REPORT_FILE=$(IR_REPORT) \
+	    $(call pnr_script,flow/mce_top/ir_estimate.tcl,$(TOP)/layout/ir.log)
+	@cat $(IR_REPORT)
 
 # ----------------------------------------------------------------------------
 # Picture
