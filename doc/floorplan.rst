@@ -197,21 +197,52 @@ gives the figure.
 5 Top Floorplan
 ===============
 
-With the lane of section 3.1 the top comes to about 440 x 440 um (4 x 100.1
-+ 3 x 12 wide and 2 x 197.1 + 12 + 28 tall, with a margin), against the
-plan's 355 x 365 um. Lanes 0 to 3 stand in the south row from west to east
-and lanes 4 to 7 in the north row, all in R0, with 12 um channels between
-them. A strip of about 28 um along the south edge holds the top logic. The job and result pins are on the south edge in the frozen order
-``job_valid``, ``job_ready``, ``job_data[0..255]``, ``result_valid``,
-``result_ready``, ``result_last``, ``result_data[0..127]``, west to east. The
-register port, ``reg_clk``, ``reg_rst_n`` and the scan ports are on the west
-edge, and ``core_clk`` and ``core_rst_n`` at the middle of the south edge.
+The top is sized around the lane of section 3.1, with lanes 0 to 3 in the south row and 4 to 7 in the
+north row, all R0. Column origins are multiples of 0.144 um, where the lane's M3 and M5 tracks meet the
+top's, and the outer lanes sit on the core's west, east and north edges, which leaves no sliver rows.
+The derivation is given in the following table.
 
-The broadcast is registered once for each row, in the south strip for the
-south row and in the central channel for the north row, and each lane's
-reduction outputs are registered at the receiving end in the same places.
-The north row's buses (about 400 wires a lane) run over the south row on M6
-and M7, which the lanes leave free.
+==================================  ===============================================
+Item                                Value
+==================================  ===============================================
+Lane                                100.116 x 197.100 um
+Column pitch, channel               112.032 um (778 x 0.144), 11.916 um
+South strip, central channel        27.54 um of rows, 11.880 um (44 rows)
+Lane origins                        x = 0.576 + 112.032 k; y = 28.080 and 237.060
+Core (8,079 sites x 1,606 rows)     436.266 x 433.620 um
+Die                                 437.346 x 434.700 um
+==================================  ===============================================
+
+The placer closes a region to all other cells, clock and port buffers included, so the row registers
+are held in bands of rows that leave free rows beside the lanes. ``south_strip`` (y 17.82 to 25.92)
+holds ``u_bcast/g_row[0]``, bit 0 of ``row_valid_q``, bits 0 to 7 of ``row_select_q`` and 0 to 2 of
+``row_kind_q``, and ``u_reduce/g_lane[0..3]`` with ``expect_second_q[0..3]``. ``central_channel``
+(y 228.42 to 233.82) holds the same for row 1 and lanes 4 to 7. Each holds 1,096 registers and 15
+clock gates. The rows and taps between columns are removed, so those channels carry wires only.
+
+The job and result pins follow the frozen order ``job_valid``,
+``job_ready``, ``job_data[0..255]``, ``result_valid``, ``result_ready``,
+``result_last``, ``result_data[0..127]`` from west to east. The broadcast is
+registered once for each row and each lane's reduction outputs at the
+receiving end, so every lane sees a broadcast beat in the same cycle.
+
+The 389 stream pins are on M3 along the south edge in the frozen order, about 1.1 um apart, with
+``core_clk`` and ``core_rst_n`` in the two middle slots. The 120 west pins are on M4 between y 1.0 and
+26.5 um: ``scan_en``, ``scan_in``, ``scan_out``, ``csr_req``, ``csr_write``, ``csr_addr``,
+``csr_wdata``, ``reg_clk``, ``reg_rst_n``, ``csr_ack`` and ``csr_rdata``, south to north.
+
+The top's rows have M1 and M2 rails and M5 straps of 0.216 um in pairs every 2.7 um. M8 and M9 straps
+of 1.6 um alternate VDD and VSS every 2.7 um, with a stack through M6 and M7 (cut pitch 0.078 um) at
+every lane M5 strap under an M8 strap, and M8 to M9 cuts at 0.114 um. The bumps of section 4.2 form a
+15 x 15 grid of 28.3 um (113 VDD, 112 VSS), each a 1.6 x 16 um pin on the nearest M9 strap of its rail.
+At 92 mW a lane and 64 mW of top logic the estimated drop is 12.2 mV on VDD (1.75%) and 10.9 mV on VSS
+(1.56%); half the strap density gave 55 mV in the strip. The stacks block M6 in 1.6 um bands every
+2.7 um over the lanes, so the north buses cross the south row on M7.
+
+The 17 chains are stitched after a placement by wire length. Chain 2k + j runs from its west pin
+through its share of the top's core flops (channel flops to the north lanes' chains by x, the strip's
+by x to even length), then lane k's chains 2j and 2j + 1, back to its west pin. Chain 16 holds the 89
+``reg_clk`` flops and never ends on ``stage1_q``.
 
 6 Clocking and Constraints
 ==========================
