@@ -51,9 +51,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mce_top_tb",
+    "files": [
+      "model/mce_table_pkg.sv",
+      "model/mce_num_pkg.sv",
+      "model/mce_model_pkg.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/mce_tb_pkg.sv",
+      "tb/mce_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=registers",
+      "+test=rejects",
+      "+test=branches",
+      "+test=index",
+      "+test=backpressure +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=reg_reset +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=access_resets +seed=7",
+      "+test=random +seed=1",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/mce_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "mce_lane"
