@@ -683,7 +683,6 @@ module mce_top_tb;
   // Header field changes that reject a job, applied to a valid descriptor
   function automatic descriptor_t with_header(input descriptor_t beats, input int paths,
                                               input int steps, input int kind);
-    /*verilator no_inline_task*/
     descriptor_t changed;
     changed = beats;
     if (paths >= 0) changed[0][29:16] = 14'(paths);
