@@ -15,11 +15,13 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 # Steps in order: name, command. A step passes on exit 0, or when every
 # failure it names stands in the pending list under a key of its own.
 STEPS = [
+    ("landing gate cases",        "python3 tests/ci/check_ci_gate.py"),
     ("library and audit cases",   "make lib audit-cases floorplan-cases"),
     ("arithmetic unit benches",   "bash tests/unit/run_unit.sh"),
     ("lane unit benches",         "bash tests/unit/run_misc.sh"),
     ("top unit benches",          "bash tests/unit/run_top_units.sh"),
     ("lane bench",                "bash tests/unit/run_lane.sh"),
+    ("engine bench",              "bash tests/tb/run_bench.sh"),
     ("numerics model",            "python3 tests/num/run_num_checks.py"),
     ("reference model",           "python3 tests/model/run_model_checks.py"),
     ("sign-off function, lane",   "signoff run signoff/mce_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-lane"),
