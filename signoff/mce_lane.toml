@@ -7,8 +7,8 @@ design  = "designs/mce_lane.json"
 
 [files]
 synth = "build/mce_lane/synth/mce_lane.v"
-def   = "build/mce_lane/layout/mce_lane.def"
-gds   = "build/mce_lane/layout/mce_lane.gds"
+def   = "build/mce_lane/flow/results/asap7/mce_lane/base/6_final.def"
+gds   = "build/mce_lane/flow/results/asap7/mce_lane/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -57,3 +57,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops become scan cells after the floorplan and the chains are stitched after the first placement"
+
+# ----------------------------------------------------------------------------
+# Lane bench
+# ----------------------------------------------------------------------------
+
+# The engine bench reaches the lane only through the top, which leaves
+# lane_error unread, so the lane's own bench also counts for its mutants
+[[extra_bench]]
+top      = "lane_tb"
+files    = ["model/mce_table_pkg.sv", "model/mce_num_pkg.sv", "model/mce_model_pkg.sv",
+            "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tests/unit/lane_tb.sv"]
+plusargs = ["+test=basic", "+test=branches", "+test=few_paths", "+test=no_paths"]

@@ -40,9 +40,9 @@ module lane_tb;
 
   always #0.625 core_clk = !core_clk;
 
-  mce_lane #(
-    .FMA_PIPES (FMA_PIPES)
-  ) dut (
+  // The lane is built with its default FMA_PIPES. The rate sweep of the
+  // runner overrides it in a copy of this file.
+  mce_lane dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .lane_index   (LANE),

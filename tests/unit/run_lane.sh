@@ -186,7 +186,13 @@ else
   # Rates at one and three pipes, for the record only
   for pipes in 1 3; do
     work=$build/pipes$pipes
-    if build_verilator "$root" "$work" "FMA_PIPES=$pipes"; then
+    copy=$work/source
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    # shellcheck disable=SC2086
+    (cd "$root" && cp --parents $bench_sources "$copy")
+    sed -i 's/^  mce_lane dut (/  mce_lane #(.FMA_PIPES(FMA_PIPES)) dut (/' "$copy/tests/unit/lane_tb.sv"
+    if build_verilator "$copy" "$work" "FMA_PIPES=$pipes"; then
       "$work/verilator/Vlane_tb" +test=rate > "$work/rate.log" 2>&1
       sed -n "s/^FIGURE \(.*\)/FIGURE \1 (FMA_PIPES=$pipes)/p" "$work/rate.log" | head -1
     else
