@@ -109,6 +109,8 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/mce_top.toml --early $(TOP_NETLIST)
 
 include flow/mce_top/top.mk
+include flow/mce_lane/backend.mk
+include flow/mce_top/backend.mk
 
 # ----------------------------------------------------------------------------
 # Checks

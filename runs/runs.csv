@@ -3,3 +3,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 002,mce_lane,synthesis,-0.071,-4.216,,,,9747,50064,RTL update; layout estimate meets 1.25 ns with 6 ps
 003,mce_lane,placement,0.000,0.000,,0.099,,10624,55647,detailed placement; worst slack +27.5 ps ideal clocks; overflow is placement density
 004,mce_top,placement,0.0575,0.000,0.004,,,,22318,placed with the routed lane's views; hold at the fast corner before repair; estimated drop 1.75% VDD
+007,mce_lane,sign-off,0.000,0.000,0.009,362,0,10943,56943,clock tree to GDS with the M4 ring grid; sign-off run 1 setup +33.0 ps; overflow counts the 25% reserve only
+008,mce_lane,sign-off,0.000,0.000,0.011,374,0,10958,56865,M4 straps between the rails; sign-off run 2 setup +30.0 ps; IR drop 0.34% at 29 mW
+009,mce_lane,clock tree,0.000,0.000,0.015,,,10923,56147,hold repair of missed ends only; flow estimate on placement wires; setup +59.3 ps
+009,mce_lane,global route,0.000,0.000,0.015,481,,10932,56304,flow estimate on global routes; setup +17.7 ps; overflow counts the 25% reserve only
+009,mce_lane,sign-off,0.000,0.000,0.010,,0,10932,56304,sign-off run 3 before the ECO; setup +56.3 ps
+009,mce_lane,eco,0.000,0.000,0.012,,0,10933,56308,4 hold buffers on sign-off parasitics; sign-off run 4 setup +56.3 ps; IR drop 0.34%

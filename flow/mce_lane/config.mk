@@ -72,3 +72,51 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SDC is sourced again after the tree, when SDC_FILE is no longer set
+export LANE_SDC               = $(MCE_ROOT)/constraints/mce_lane.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MCE_ROOT)/flow/mce_lane/cts_repair.tcl
+
+# A BUFx12-class tree in LVT. Options that only the place-and-route tool in
+# use takes are set in tools/: PNR_CTS_ARGS bounds the skew, so that the
+# registers on port paths stay within sign-off's 30 ps of the mean arrival,
+# and PNR_HOLD_ARGS keeps the hold repairs from padding ends that already
+# meet the margin (560 buffers and 26 ps of setup slack).
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  $(PNR_CTS_ARGS)
+export HOLD_REPAIR_ARGS = $(PNR_HOLD_ARGS)
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(MCE_ROOT)/flow/mce_lane/grt_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filler cells only, since decap cells placed after routing can break spacing
+# to the wires. Each gap takes the flavour of its neighbours' implant.
+export FILL_CELLS        = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+export POST_FILLCELL_TCL = $(MCE_ROOT)/flow/mce_lane/fill.tcl
+
+# ----------------------------------------------------------------------------
+# Finish and ECO
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(MCE_ROOT)/flow/mce_lane/final_timing.tcl
+
+# Hold slack that the ECO keeps on sign-off parasitics. Inside the top the
+# lane's hold is 4 to 6 ps worse than alone.
+export ECO_HOLD_MARGIN = 12

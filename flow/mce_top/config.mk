@@ -85,3 +85,65 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree balances the top's registers against each lane's clock pin plus
+# the insertion delay in its view. The SDC is sourced again after the tree,
+# when SDC_FILE is no longer set, so its path comes as TOP_CONSTRAINTS.
+export TOP_CONSTRAINTS        = $(MCE_ROOT)/constraints/mce_top.sdc
+export LANE_VIEW_LIB          = $(LANE_VIEWS)/mce_lane_slow.lib
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MCE_ROOT)/tools/pnr_top_settings.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+
+# Wide spacing is kept to the upper half of each tree. On every level it
+# took double tracks on M4 and M6 in the strip and the central channel, where
+# the lane pins and the reduction already crowd them, and raised the global
+# route overflow by a fifth.
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -max_skew 40 -apply_ndr half
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -droute_time_limit 1800 \
+                             -verbose 1 -drc_report_iter_step 5
+
+export FILL_CELLS        = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+export POST_FILLCELL_TCL = $(TOP_FLOW)/fill.tcl
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# The repair on the routed top works on sign-off's extracted wires. Its hold
+# margin leaves about 10 ps at sign-off, and its slew margin keeps the long
+# nets off the 320 ps limit after they are routed again.
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# The lanes' layout comes from the lane's own GDS and is merged into the top's
+LANE_GDS              ?= $(MCE_ROOT)/build/mce_lane/flow/results/asap7/mce_lane/base/6_final.gds
+export ADDITIONAL_GDS += $(LANE_GDS)
+
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl

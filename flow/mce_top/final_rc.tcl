@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# final_rc.tcl   M8 and M9 resistance for the final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report then stops on the top's grid. Both take the values of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
