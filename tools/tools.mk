@@ -10,6 +10,12 @@ EQUIV_EXE  ?= eqcheck
 SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 8
 
+# Tree skew bound, and hold repair of missed ends only: without them the
+# tree spends skew on timing and the repair pads ends that already meet
+# its margin
+export PNR_CTS_ARGS  = -max_skew 40
+export PNR_HOLD_ARGS = -hold_missed_only
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
