@@ -113,8 +113,9 @@ Bank           Column  Orientation    Lower left   Edges
                                       below bank1
 =============  ======  =============  ===========  ==============================
 
-The stacked banks keep 0.54 um apart because each has an M4 supply bar on its
-lower and upper edge. Rows are cut 1 um around every bank. Each bank input
+The stacked banks keep 0.576 um (twelve M4 tracks of 0.048 um) apart because
+each has an M4 supply bar on its lower and upper edge, and a gap off the M4
+track pitch leaves the lower bank's pins off their tracks. Rows are cut 1 um around every bank. Each bank input
 may need about five hold buffers (the SRAM wants about 50 ps of hold at every
 corner), which is 75 inputs x 5 x 0.07 um2, about 26 um2 a bank. A strip of
 4 um along the pin edge of each column, 84.5 um tall and starting 1.5 um from
@@ -153,13 +154,14 @@ Group   Ports, west to east                                  Pins
 --------
 
 The lane grid (``flow/mce_lane/pdn.tcl``) is M1 and M2 rails on every row,
-vertical M5 straps of 0.12 um in VDD and VSS pairs every 5.4 um, and a ring
-of 0.12 um on M4 and M5 in the 0.54 um margin between core and die. The M5
-straps run over the banks, whose M4 supply bars they cross, and they are the
-lane's supply pins, which the top reaches with via stacks from M8. M4 straps
-over the rows were tried and dropped: a strap lying along a rail blocks the
-M2 to M5 stacks of the rails beside it, and the grid builder found no via
-between the parallel M2 rail and the M4 strap, so those rows were cut off.
+horizontal M4 straps midway between the rails, vertical M5 straps of 0.12 um
+in VDD and VSS pairs every 5.4 um, and a ring of 0.12 um on M4 and M5 in the
+0.54 um margin between core and die. The M5 straps run over the banks, whose
+M4 supply bars they cross, and they are the lane's supply pins, which the top
+reaches with via stacks from M8. The M4 straps are 0.024 um wide: a wider
+strap, or one lying along a rail, blocks the M2 to M5 stacks of the rails
+beside it and cuts those rows off (run 008). With them the flow's estimate of
+the worst drop fell from 37.4 to 18.4 mV.
 
 The lane's share of the static drop is 1% of the supply. A rail segment
 between two straps is 5.4 um long, so its drop is small against the straps'

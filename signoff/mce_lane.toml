@@ -69,3 +69,19 @@ top      = "lane_tb"
 files    = ["model/mce_table_pkg.sv", "model/mce_num_pkg.sv", "model/mce_model_pkg.sv",
             "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tests/unit/lane_tb.sv"]
 plusargs = ["+test=basic", "+test=branches", "+test=few_paths", "+test=no_paths"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["bcast_data[224]", "bcast_data[225]", "bcast_data[226]", "bcast_data[227]",
+          "bcast_data[228]", "bcast_data[229]", "bcast_data[230]", "bcast_data[231]",
+          "bcast_data[232]", "bcast_data[233]", "bcast_data[234]", "bcast_data[235]",
+          "bcast_data[236]", "bcast_data[237]", "bcast_data[238]", "bcast_data[239]",
+          "bcast_data[240]", "bcast_data[241]", "bcast_data[242]", "bcast_data[243]",
+          "bcast_data[244]", "bcast_data[245]", "bcast_data[246]", "bcast_data[247]",
+          "bcast_data[248]", "bcast_data[249]", "bcast_data[250]", "bcast_data[251]",
+          "bcast_data[252]", "bcast_data[253]", "bcast_data[254]", "bcast_data[255]"]
+reason = "bits 255 to 224 of every broadcast beat are the descriptor's reserved bits and beat index, which the top has already checked"

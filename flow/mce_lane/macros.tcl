@@ -29,9 +29,9 @@ set master     [[lindex $banks 0] getMaster]
 set ram_width  [expr {[$master getWidth] / double($dbu)}]
 set ram_height [expr {[$master getHeight] / double($dbu)}]
 
-# The stacked banks keep two rows apart, so that the edge straps of their M4
-# supply pins never touch.
-set stack_gap 0.54
+# The stacked banks keep twelve M4 tracks apart, so that the edge straps of
+# their M4 supply pins never touch and the lower bank's pins stay on track.
+set stack_gap 0.576
 
 # Banks 0 and 2 go west and 1 and 3 east, upper row first. The kit puts every
 # pin on the bank's west edge, so the west column is mirrored (MY) and both
