@@ -691,6 +691,13 @@ module mce_top_tb;
     return changed;
   endfunction
 
+  function automatic descriptor_t with_v0(input descriptor_t beats, input logic [31:0] v0);
+    descriptor_t changed;
+    changed = beats;
+    changed[0][223:192] = v0;
+    return changed;
+  endfunction
+
   function automatic logic [255:0] stray_beat(input int index);
     return {2'(index), 62'(random64()), random64(), random64(), random64()};
   endfunction
@@ -802,14 +809,21 @@ module mce_top_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_rejects();
+    job_spec_t   spec;
     descriptor_t base;
     descriptor_t clean;
     descriptor_t dirty;
     int          tag;
     result_t     result;
 
-    // Each reject reason with all lanes enabled
-    base = build_descriptor(standard_job(16'h0000, 16, 2));
+    // Each reject reason with all lanes enabled. The base job takes the
+    // exponential branch, so the 7,168-path job below carries every lane's
+    // exponential count past 512.
+    spec       = standard_job(16'h0000, 16, 2);
+    spec.xi    = 1.5;
+    spec.theta = 0.01;
+    spec.v0    = 0.01;
+    base = build_descriptor(spec);
     for (int i = 0; i < 8; i++) begin
       base[0][15:0] = new_tag();
       case (i)
@@ -844,6 +858,10 @@ module mce_top_tb;
     wait_idle(100000);
     expect_flags(tag, 16'h0003, 16'hFFFC, "7,169 paths on seven lanes");
     expect_flags(tag + 1, 16'h0000, 16'h001F, "7,168 paths on seven lanes");
+    result = result_of(tag + 1);
+    if (result[0][127:96] < 7000) begin
+      report_error($sformatf("7,168-path job is not mostly exponential: %s", describe_result(result)));
+    end
 
     // No lane enabled rejects every job
     set_lane_enable(8'h00);
@@ -929,10 +947,16 @@ module mce_top_tb;
     int        tag_sixteen;
     int        tag_xi_zero;
     int        tag_twenty;
+    int        tag_twenty_exponential;
     int        tag_saturate;
     int        tag_theta_zero;
     int        tag_invalid;
     int        tag_exponential;
+    int        tag_flushed;
+    int        tag_lane_squares;
+    int        tag_infinite;
+    int        tag_still;
+    int        tag_wide;
 
     // Sixteen steps, both branches
     spec = standard_job(new_tag(), 32, 16);
@@ -960,6 +984,19 @@ module mce_top_tb;
     tag_twenty = spec.tag;
     run_job(spec);
 
+    // The same with xi = 1.5 and theta = 0.04 takes branch E, and beta stays
+    // below A, so every step runs the uncorrected exponential drift. With
+    // sixteen paths a lane and two steps, a slot that retires is refilled
+    // at once by a step that reads its state from the bank.
+    spec = standard_job(new_tag(), 128, 2);
+    spec.theta = 0.04;
+    spec.xi    = 1.5;
+    spec.rho   = 0.5;
+    spec.v0    = 0.04;
+    spec.dt    = 20.0;
+    tag_twenty_exponential = spec.tag;
+    run_job(spec);
+
     // Payoffs near 2^31.7: the sum overflows and each square saturates
     spec = standard_job(new_tag(), 16, 1);
     spec.normalize = 1'b0;
@@ -981,6 +1018,28 @@ module mce_top_tb;
     spec.v0    = 0.01;
     spec.dt    = 0.25;
     tag_theta_zero = spec.tag;
+    run_job(spec);
+
+    // v0 = 1e-20 with theta = 0: m2 flushes to zero while s2h stays
+    // positive, so t is zero and only the zero test of m2 takes branch D
+    spec = standard_job(new_tag(), 16, 1);
+    spec.theta = 0.0;
+    spec.v0    = 1.0e-20;
+    tag_flushed = spec.tag;
+    run_job(spec);
+
+    // rho = -0.02 keeps d within 2^-7 of 1, on the logarithm's series path.
+    // Under seed 5279 one LOG(d) rounds on the last bit of the series'
+    // square term, which few inputs do.
+    spec = standard_job(new_tag(), 8, 2);
+    spec.rho  = -0.02;
+    spec.seed = 64'd5279;
+    run_job(spec);
+
+    // Under seed 0x2131 lane 0's first price draw folds to 8, in the deep
+    // group of the inverse-normal table
+    spec = standard_job(new_tag(), 8, 1);
+    spec.seed = 64'h2131;
     run_job(spec);
 
     // y0 = 100: EXP overflows and every path is invalid
@@ -1006,11 +1065,72 @@ module mce_top_tb;
     spec.rho   = -0.5;
     run_job(spec);
 
+    // Special operands of the units. v0 = +inf gives RCP(inf), SQRT(inf)
+    // and a NaN log-price into EXP, so every path is invalid.
+    spec = standard_job(new_tag(), 8, 1);
+    tag_infinite = spec.tag;
+    send_job(with_v0(build_descriptor(spec), 32'h7F800000));
+
+    // v0 = 1e30: m2 overflows the FMA, and yn near -1e29 takes EXP's
+    // large-argument path to zero
+    spec = standard_job(new_tag(), 8, 1);
+    spec.v0 = 1.0e30;
+    run_job(spec);
+
+    // v0 < 0: a zero-variance E step leaves g2 negative, and SQRT gives NaN
+    spec = standard_job(new_tag(), 16, 1);
+    spec.v0 = -0.04;
+    run_job(spec);
+
+    // v0 = 0, theta = 0, at the money: yn is exactly +0 and EXP gives 1
+    spec = standard_job(new_tag(), 8, 1);
+    spec.theta = 0.0;
+    spec.v0    = 0.0;
+    tag_still = spec.tag;
+    run_job(spec);
+
+    // y0 = 200 overflows EXP on the large-argument path, y0 = -100
+    // underflows it on the table path
+    spec = standard_job(new_tag(), 8, 1);
+    spec.normalize = 1'b0;
+    spec.spot      = $exp(200.0);
+    spec.strike    = 1.0;
+    run_job(spec);
+    spec = standard_job(new_tag(), 8, 1);
+    spec.normalize = 1'b0;
+    spec.spot      = $exp(-100.0);
+    spec.strike    = 1.0;
+    run_job(spec);
+
+    // xi = 1e12 and v0 = 1e17: s2h overflows while m2 stays finite, so t is
+    // +0, branch E runs with p = 1 and takes LOG(0)
+    spec = standard_job(new_tag(), 8, 1);
+    spec.xi = 1.0e12;
+    spec.v0 = 1.0e17;
+    tag_wide = spec.tag;
+    run_job(spec);
+
     // Fewer paths than lanes, and a sparse mask
     run_job(standard_job(new_tag(), 3, 5));
     wait_idle(60000);
     set_lane_enable(8'h81);
     run_job(standard_job(new_tag(), 13, 3));
+    wait_idle(20000);
+
+    // Lane 5 alone, two payoffs near 60,000: each square converts without
+    // overflow and their sum overflows inside the lane. With one lane the
+    // top adds nothing, so only the lane's own flag reaches the result.
+    set_lane_enable(8'h20);
+    spec = standard_job(new_tag(), 2, 1);
+    spec.normalize = 1'b0;
+    spec.spot      = 60000.0;
+    spec.strike    = 1.0;
+    spec.theta     = 0.0001;
+    spec.v0        = 0.0001;
+    spec.xi        = 0.01;
+    spec.dt        = 0.01;
+    tag_lane_squares = spec.tag;
+    run_job(spec);
     wait_idle(20000);
 
     result = result_of(tag_sixteen);
@@ -1028,11 +1148,33 @@ module mce_top_tb;
     end
     expect_flags(tag_xi_zero, 16'h0000, 16'hFFFF, "xi = 0");
     expect_flags(tag_twenty, 16'h0080, 16'hFF7F, "20-year step");
+    expect_flags(tag_twenty_exponential, 16'h0080, 16'hFF7F, "20-year exponential step");
+    result = result_of(tag_twenty_exponential);
+    if (result[0][127:96] != 256) begin
+      report_error($sformatf("20-year exponential job left branch E: %s", describe_result(result)));
+    end
     expect_flags(tag_saturate, 16'h0060, 16'hFF9F, "saturating sums");
     expect_flags(tag_theta_zero, 16'h0000, 16'hFFFF, "theta = 0");
     result = result_of(tag_theta_zero);
     if (result[0][95:64] == 0 || result[0][127:96] == 0) begin
       report_error($sformatf("theta = 0 job should mix branches: %s", describe_result(result)));
+    end
+    expect_flags(tag_flushed, 16'h0000, 16'hFFFF, "m2 flushed to zero");
+    result = result_of(tag_flushed);
+    if (result[0][95:64] != 16 || result[0][127:96] != 0) begin
+      report_error($sformatf("flushed m2 should take branch D on every step: %s",
+                             describe_result(result)));
+    end
+    expect_flags(tag_lane_squares, 16'h0040, 16'hFFBF, "sum of squares overflowed in one lane");
+    expect_flags(tag_infinite, 16'h0100, 16'hFEFF, "v0 = +inf");
+    result = result_of(tag_infinite);
+    if (result[0][61:48] != 8) begin
+      report_error($sformatf("v0 = +inf job should count 8 invalid paths: %s", describe_result(result)));
+    end
+    expect_flags(tag_still, 16'h0000, 16'hFFFF, "zero variance");
+    result = result_of(tag_wide);
+    if (result[0][127:96] != 8) begin
+      report_error($sformatf("overflowed s2h should take branch E: %s", describe_result(result)));
     end
     expect_flags(tag_invalid, 16'h0100, 16'hFEFF, "y0 = 100");
     result = result_of(tag_invalid);
