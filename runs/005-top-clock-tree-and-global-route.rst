@@ -3,9 +3,9 @@
    005-top-clock-tree-and-global-route.rst   Top clock trees and global route
    ----------------------------------------------------------------------------
 
-==============================================
-Run 005 to 006: Top Clock Tree and Global Route
-==============================================
+========================================
+Run 005: Top Clock Tree and Global Route
+========================================
 
 1 Clock Trees
 =============
@@ -42,8 +42,8 @@ of this session, and the tree followed it without a change of setting.
 ===============================
 
 The router's own repair buffered every net into or over a lane to a slew
-of about 71 ps, which no limit of the design asks for (RSZ-9972, 3,266 nets
-and 2,377 buffers at global route in the first run). These cures are turned
+of about 71 ps against crosstalk, which no limit of the design asks for (3,266 nets and
+2,377 buffers at global route in the first run). This buffering is turned
 off for the top after placement. Repair at global route then added 83
 buffers, and the overflow after repair fell from 2,521 to 1,646 tracks.
 
@@ -52,13 +52,14 @@ buffers, and the overflow after repair fell from 2,521 to 1,646 tracks.
 
 The overflow is counted against the platform's 25% reserve on every layer.
 All of it lies in two bands, the south strip and the central channel, between
-x = 150 and 330 um, mostly on M6 and M4. The last run's report before
-repair reads::
+x = 150 and 330 um, mostly on M6 and M4. No edge is short of real tracks,
+and the tightest gcell, at (204.1, 26.2) um, is at 99% of what detailed
+routing can fill. The last run's report before repair reads::
 
-   [INFO GRT-9010] 1318 gcell edges exceed the adjusted capacity by 1405 tracks; all have free tracks.
-   M4               799151        247375           30.95%             2 /  0 / 279
-   M6              3150692        235250            7.47%             2 /  0 / 986
-   [INFO GRT-9011] Tightest area (204.1, 26.2) (206.3, 28.5) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M4              799151        247375           30.95%             2 /  0 / 279
+   M6             3150692        235250            7.47%             2 /  0 / 986
+   Total          9964754       1352856           13.58%             6 /  2 / 1405
 
 The cause is the placement. The registers that capture each lane's results
 (``u_reduce/g_lane[k]``) and the row broadcast registers sit in the middle
@@ -75,7 +76,7 @@ repair at global route.
 Change                              Before repair    After repair     Tightest gcell
 ==================================  ===============  ===============  ===============
 First run                           1,584            2,521            98%
-Noise cures off                     1,555            1,646            99%
+Lane-edge buffering off             1,555            1,646            99%
 Clock wide spacing on half levels   1,445            1,286            99%
 Placement density 0.40, trial       1,481            1,437            97%
 M6 and M7 reserve 0.10, trial       56               226              109%
@@ -85,14 +86,13 @@ With the last lane database the overflow was 1,405 tracks before repair and
 1,147 after.
 
 The clock trees had wide spacing on every level, because the lanes cover
-more than a quarter of the core; keeping it to the upper half of each tree
+more than a quarter of the core. Keeping it to the upper half of each tree
 took a fifth off the overflow and left the latencies unchanged. A lower
 reserve on M6 and M7 hid the overflow but filled the tightest gcell past
 what detailed routing can take, so the reserve stays. A lower placement
-density did not spread the registers. The remaining overflow is
-accepted: no edge is short of real tracks, the tightest gcell is at 99% of
-what detailed routing can fill, and a trial detailed route of the same
-database ended with no violation after 5 iterations (10 s). Regions for
+density did not spread the registers. The remaining overflow is accepted,
+since a trial detailed route of the same database ended with no violation
+after 5 iterations (10 s). Regions for
 each lane's ``g_lane`` registers under that lane's column, in place of one
 band for the whole strip, should remove most of it.
 

@@ -9,3 +9,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 009,mce_lane,global route,0.000,0.000,0.015,481,,10932,56304,flow estimate on global routes; setup +17.7 ps; overflow counts the 25% reserve only
 009,mce_lane,sign-off,0.000,0.000,0.010,,0,10932,56304,sign-off run 3 before the ECO; setup +56.3 ps
 009,mce_lane,eco,0.000,0.000,0.012,,0,10933,56308,4 hold buffers on sign-off parasitics; sign-off run 4 setup +56.3 ps; IR drop 0.34%
+005,mce_top,clock tree,0.0464,0.000,0.015,,,3618,24625,flow estimate on placement wires; lanes within 22 ps of the top registers' mean clock arrival
+005,mce_top,global route,0.0470,0.000,0.015,1147,,3748,26839,flow estimate on global routes; overflow counts the 25% reserve only (1405 before repair)
+006,mce_top,detailed route,0.0239,0.000,0.009,,0,3748,26839,sign-off run 3 before repair; 46 pins over the slew limit
+006,mce_top,eco,0.0346,0.000,0.014,,0,3781,27412,round 1 on sign-off parasitics; 45 nets on wide M7; sign-off run 5 leaves 8 pins over
+006,mce_top,eco,0.0538,0.000,0.014,,0,3788,27509,round 2; 7 nets on wide M7; sign-off run 6 leaves 2 pins over
+006,mce_top,eco,0.0512,0.000,0.014,,0,3790,27520,round 3; 2 nets on wide M7; sign-off run 7 passes timing and layout but power and ir

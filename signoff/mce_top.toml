@@ -16,7 +16,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "mce_lane"
 lef  = "build/lane-views/mce_lane.lef"
-gds  = "build/mce_lane/layout/mce_lane.gds"
+gds  = "build/mce_lane/flow/results/asap7/mce_lane/base/6_final.gds"
 lib  = { slow = "build/lane-views/mce_lane_slow.lib", typical = "build/lane-views/mce_lane_typical.lib", fast = "build/lane-views/mce_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------

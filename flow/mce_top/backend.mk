@@ -43,7 +43,7 @@ $(TOP)/grt.key: $(TOP_CTS) FORCE
 
 $(TOP_GRT): $(TOP)/grt.key
 	$(TOP_FLOW_RUN) do-5_1_grt > $(TOP)/layout/grt.log 2>&1 || (tail -30 $(TOP)/layout/grt.log; false)
-	@grep -h "GRT-9010\|GRT-9011" $(TOP)/layout/grt.log | tail -2
+	@grep -h -A11 "Final congestion report" $(TOP)/layout/grt.log | tail -1
 
 $(TOP)/route.key: $(TOP_GRT) FORCE
 	$(call content_key,$(TOP)/grt.key flow/mce_top/fill.tcl,)

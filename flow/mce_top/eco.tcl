@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Routed detours left a few long nets over the slew limit
+# Drivers of nets near the slew limit are sized up first
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]

@@ -54,7 +54,9 @@ TOP_REPORT  := $(TOP)/layout/place_report.txt
 TOP_PICTURE := $(TOP)/layout/mce_top_placed.png
 
 # Scripts that only read the placed top stay out of the key
-TOP_FLOW_FILES = $(filter-out %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estimate.tcl %/bad_floorplan.tcl,\
+TOP_FLOW_FILES = $(filter-out %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estimate.tcl %/bad_floorplan.tcl \
+                   %/backend.mk %/cts.tcl %/cts_repair.tcl %/grt_repair.tcl %/fill.tcl %/final_rc.tcl \
+                   %/final_timing.tcl %/eco.tcl %/figures.tcl %/picture_routed.tcl,\
                    $(wildcard flow/*.tcl flow/mce_top/*))
 
 $(TOP)/place.key: FORCE | lib
