@@ -379,3 +379,14 @@ by ``python3 scripts/seq_cycle_model.py``, which also runs forced mixes and
 mostly above 1.5 (91 % exponential steps) on 8 paths, at 12.00 cycles per
 step. One FMA pipe is busy on every cycle, while from two pipes on the eight
 slots bind, because a step spends about 90 cycles in flight.
+
+7 RTL Freeze
+============
+
+The RTL of both levels is frozen at commit 44cd316. The pin order of the job
+and result streams on the south edge (Magdalena-MCE Floorplan and Clocking,
+section 5) is frozen with it, and the die outline of each level is derived
+from the 52% starting utilization in the same document. A later change of
+the RTL needs a reason from a sign-off report, a review finding or a failing
+test, and the coverage of the sign-off command (90% of lines and branches)
+runs on every landing from this point on.
