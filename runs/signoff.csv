@@ -1,0 +1,17 @@
+name,figure,value
+mce_lane,bench_cycles,5991
+mce_lane,bench_path_steps_per_kcycle,671
+mce_lane,bench_window_end_ns,6508
+mce_lane,bench_window_start_ns,1311
+mce_lane,cell_area_um2,8123.48
+mce_lane,core_area_um2,19413
+mce_lane,die_area_um2,19732.9
+mce_lane,excepted_endpoints,0
+mce_lane,exceptions,2
+mce_lane,hold_slack_ns,0.012144
+mce_lane,period_ns,1.25
+mce_lane,power_mw,28.9724
+mce_lane,setup_slack_ns,0.056266
+mce_lane,synth_cells,50434
+mce_lane,timed_endpoints,31522
+mce_lane,wire_length_um,428464
