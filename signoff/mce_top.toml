@@ -41,12 +41,41 @@ from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous at the port and enter mce_sync in their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_cdc.request_q", "u_csr_cdc.acknowledge_q", "core_rst_q"]
+reason = "four-phase request and acknowledge levels, and the core's reset state seen by the register side, each through mce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_cdc.index_q", "u_csr_cdc.write_q", "u_csr_cdc.wdata_q"]
+reason = "address and write data are held while the request is up; the core side loads from them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_cdc.read_hold_q"]
+reason = "read data is held from before the acknowledge rises until the request falls; the register side captures it only after its synchronized acknowledge"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops become scan cells after the floorplan and the chains are stitched after the first placement"
+reason = "flip-flops become scan cells after the floorplan and the chains are stitched after the first placement, through the lanes' scan pins, which the RTL ties low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]",
+          "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]",
+          "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+          "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]",
+          "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "registers are word-aligned, so the two low address bits are ignored, and no writable register is wider than 8 bits"
