@@ -178,24 +178,69 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 # Register-clock chain
 # ----------------------------------------------------------------------------
 
-# A chain never ends on the first stage of a synchronizer, whose input is
-# asynchronous, so such a flop is moved away from the end.
 lassign [scan_pin_place $block "scan_in\[$core_chains\]"] x y
-set order [scan_walk [dict get $flops reg_clk] $x $y]
-set last [expr {[llength $order] - 1}]
-for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match *stage1_q* [[lindex $order $index 0] getName]]} {
-        break
+dict set chains $core_chains [scan_walk [dict get $flops reg_clk] $x $y]
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# The first stage of a synchronizer takes an asynchronous input, so in shift
+# it may feed no flop but its own second stage: each first stage is taken out
+# of its chain and put directly ahead of its second stage. No chain then ends
+# on a first stage.
+proc scan_is_first_stage {member} {
+    return [string match *stage1_q* [[lindex $member 0] getName]]
+}
+
+set first_stages [dict create]
+dict for {chain order} $chains {
+    set kept {}
+    foreach member $order {
+        if {[scan_is_first_stage $member]} {
+            set partner [string map {stage1_q stage2_q} [[lindex $member 0] getName]]
+            dict set first_stages $partner $member
+        } else {
+            lappend kept $member
+        }
+    }
+    dict set chains $chain $kept
+}
+
+set placed 0
+dict for {chain order} $chains {
+    set joined {}
+    foreach member $order {
+        set name [[lindex $member 0] getName]
+        if {[dict exists $first_stages $name]} {
+            lappend joined [dict get $first_stages $name]
+            dict unset first_stages $name
+            incr placed
+        }
+        lappend joined $member
+    }
+    dict set chains $chain $joined
+}
+if {[dict size $first_stages]} {
+    utl::error FLW 993 "no second stage in any chain for [join [dict keys $first_stages] {, }]"
+}
+
+# Every first stage now stands directly ahead of its own second stage
+dict for {chain order} $chains {
+    set count [llength $order]
+    for {set index 0} {$index < $count} {incr index} {
+        set member [lindex $order $index]
+        if {![scan_is_first_stage $member]} {
+            continue
+        }
+        set partner [string map {stage1_q stage2_q} [[lindex $member 0] getName]]
+        set next [lindex $order [expr {$index + 1}]]
+        if {$next eq "" || [[lindex $next 0] getName] ne $partner} {
+            utl::error FLW 995 "chain $chain: [[lindex $member 0] getName] is not followed by $partner"
+        }
     }
 }
-if {$index < 0} {
-    utl::error FLW 993 "chain $core_chains holds only synchronizer first stages"
-}
-if {$index != $last} {
-    set member [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $member]]
-}
-dict set chains $core_chains $order
+utl::info FLW 996 "$placed synchronizer first stages put ahead of their second stages"
 
 # ----------------------------------------------------------------------------
 # Stitch
