@@ -46,6 +46,42 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $hold_cells
 
+# Nets over the slew limit, by the name of each one's net
+proc eco_slew_nets {} {
+    with_output_to_variable slews {report_check_types -max_slew -violators}
+    set nets [dict create]
+    foreach line [split $slews \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+    return $nets
+}
+
+# A buffer that still drives a net over the limit, which repair_design left
+# as it was, becomes the largest buffer of its threshold voltage. The wire,
+# not the driver, binds most such nets, but a wire that is already wide has
+# only the driver left to change.
+set sized 0
+dict for {name -} [eco_slew_nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavor]
+                && $master ne "BUFx16f_ASAP7_75t_$flavor"} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavor]
+            incr sized
+        }
+    }
+}
+utl::info FLW 914 "$sized buffers on nets over the slew limit sized up to BUFx16f"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -58,23 +94,29 @@ detailed_placement
 # wire's resistance by five. Only nets over the limit are widened, because
 # the 77 nets within 15% of it filled M7 over u_lane2 and the route did not
 # close.
-with_output_to_variable slews {report_check_types -max_slew -violators}
-set wide_nets [dict create]
-foreach line [split $slews \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-        foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
-            dict set wide_nets [get_full_name $net] 1
-        }
-    }
-}
+# A net that an earlier round widened keeps its wire unless its pins
+# changed: routing it again over the lanes is what left M7 unrouted.
 # A later round finds the rule in the database
 if {[$block findNonDefaultRule ECO_WIDE_M7] eq "NULL"} {
     create_ndr -name ECO_WIDE_M7 -width {M7 0.16}
+}
+set wide_nets [dict create]
+set still_over {}
+dict for {name -} [eco_slew_nets] {
+    set rule [[$block findNet $name] getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "ECO_WIDE_M7"} {
+        lappend still_over $name
+        continue
+    }
+    dict set wide_nets $name 1
 }
 dict for {name -} $wide_nets {
     assign_ndr -ndr ECO_WIDE_M7 -net $name
 }
 utl::info FLW 913 "[dict size $wide_nets] nets over the slew limit get wide M7"
+if {[llength $still_over]} {
+    utl::warn FLW 915 "[llength $still_over] nets already on wide M7 stay over the slew limit: [join $still_over {, }]"
+}
 
 # ----------------------------------------------------------------------------
 # Wires of changed cells
@@ -110,7 +152,18 @@ dict for {name net} $touched {
 utl::info FLW 912 "$changed cells changed, [dict size $touched] nets to route again"
 
 global_route -end_incremental
+
+# A call that stops while the count of violations no longer falls leaves its
+# wires for the next, which goes on from them: on round 3 the first call left
+# 146 violations on M7 over u_lane2 and the second none.
 detailed_route {*}$::env(DETAILED_ROUTE_ARGS)
+for {set call 2} {[detailed_route_num_drvs] > 0 && $call <= 4} {incr call} {
+    utl::info FLW 916 "[detailed_route_num_drvs] routing violations left: detailed route call $call"
+    detailed_route {*}$::env(DETAILED_ROUTE_ARGS)
+}
+if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 917 "[detailed_route_num_drvs] routing violations left after [expr {$call - 1}] calls"
+}
 
 # ----------------------------------------------------------------------------
 # Fill and results
