@@ -41,10 +41,15 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_space -pitc
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 2.0
 
 # V6 cuts at the default pitch stand 34 nm apart against 45 nm in the deck,
-# and V8 cuts need 0.114 um for the GDS, so both pitches are given.
+# and V8 cuts need 0.114 um for the GDS, so both pitches are given. The
+# stacks from M5 to M8 hold five rows of cuts: with one row for every 78 nm
+# of the M8 strap, the M6 pieces stood 1.5 um tall against the deck's 0.64 um
+# for M6 across its direction, and the V7 rows outnumbered the V6 rows, so
+# that the end cuts of V7 lay outside the M7 piece. Five rows give M6 pieces
+# of 0.37 um and the same rows on V6 and V7.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -52,6 +57,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The lanes' M5 straps are their supply pins. Each M8 strap reaches every one
-# that it crosses with a stack through M6 and M7.
+# that it crosses with a stack through M6 and M7, of five rows as above.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells mce_lane -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
