@@ -10,6 +10,14 @@ synth = "build/mce_top/synth/mce_top.v"
 def   = "build/mce_top/layout/mce_top.def"
 gds   = "build/mce_top/layout/mce_top.gds"
 
+# The ports, the stream pins' order on the south edge and the outline are
+# frozen with the RTL (Magdalena-MCE Specification, section 7): the clock
+# tree, routing and repair rounds leave them as the placed top has them.
+[frozen]
+start  = "build/mce_top/layout/mce_top_placed.def"
+keep   = ["ports", "pin_order", "pins", "outline"]
+reason = "pin order and outline frozen with the RTL at placement"
+
 [[macro]]
 name = "fakeram_256x64"
 
