@@ -234,17 +234,22 @@ The 389 stream pins are on M3 along the south edge in the frozen order, about 1.
 ``csr_wdata``, ``reg_clk``, ``reg_rst_n``, ``csr_ack`` and ``csr_rdata``, south to north.
 
 The top's rows have M1 and M2 rails and M5 straps of 0.216 um in pairs every 2.7 um. M8 and M9 straps
-of 1.6 um alternate VDD and VSS every 2.7 um, with a stack through M6 and M7 (cut pitch 0.078 um) at
-every lane M5 strap under an M8 strap, and M8 to M9 cuts at 0.114 um. The bumps of section 4.2 form a
+of 1.6 um alternate VDD and VSS every 2.7 um, with a stack through M6 and M7 at every lane M5 strap
+under an M8 strap: five rows of cuts at a pitch of 0.078 um, which keeps the M6 pieces to 0.37 um
+across M6's direction (the rules allow 0.64 um) and puts as many V7 rows as V6 rows inside each M7
+piece. M8 to M9 cuts are at 0.114 um. The bumps of section 4.2 form a
 15 x 15 grid of 28.3 um (113 VDD, 112 VSS), each a 1.6 x 16 um pin on the nearest M9 strap of its rail.
 At 92 mW a lane and 64 mW of top logic the estimated drop is 12.2 mV on VDD (1.75%) and 10.9 mV on VSS
-(1.56%); half the strap density gave 55 mV in the strip. The stacks block M6 in 1.6 um bands every
-2.7 um over the lanes, so the north buses cross the south row on M7.
+(1.56%); half the strap density gave 55 mV in the strip. The stacks block M6 in 0.37 um bands every
+2.7 um over the lanes (1.6 um before the stacks were cut to five rows, when the north buses crossed
+the south row on M7 alone).
 
 The 17 chains are stitched after a placement by wire length. Chain 2k + j runs from its west pin
 through its share of the top's core flops (channel flops to the north lanes' chains by x, the strip's
 by x to even length), then lane k's chains 2j and 2j + 1, back to its west pin. Chain 16 holds the 89
-``reg_clk`` flops and never ends on ``stage1_q``.
+``reg_clk`` flops. Each synchronizer's ``stage1_q`` stands directly ahead of its own ``stage2_q``, in
+whichever chain that one is, so that in shift a first stage feeds no other flop and no chain ends on
+one.
 
 6 Clocking and Constraints
 ==========================
@@ -330,7 +335,8 @@ the stitch.
 Clock gates (``mce_clock_gate``) take ``scan_en`` on their test enable, so
 every chain shifts through them. The top's 17 chains are stitched the same
 way, with chains 2k and 2k+1 passing through lane k and chain 16 holding the
-``reg_clk`` flops. No chain ends on a synchronizer's first stage.
+``reg_clk`` flops. A synchronizer's first stage feeds only its own second
+stage, in shift as in function, so no chain ends on one.
 
 8 Checks
 ========
