@@ -2,6 +2,9 @@
 # bumps.tcl   Supply pins under the flip-chip bumps
 # ----------------------------------------------------------------------------
 
+# Stacks whose cut rows do not match are taken out first
+source [file join [file dirname [info script]] stacks.tcl]
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
