@@ -132,10 +132,12 @@ export POST_FILLCELL_TCL = $(TOP_FLOW)/fill.tcl
 # ----------------------------------------------------------------------------
 
 # The repair on the routed top works on sign-off's extracted wires. Its hold
-# margin leaves about 10 ps at sign-off, and its slew margin keeps the long
-# nets off the 320 ps limit after they are routed again.
+# margin leaves about 10 ps at sign-off, its slew margin keeps the long nets
+# off the 320 ps limit after they are routed again, and setup is repaired to
+# the same 10 ps when it falls below.
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -41,6 +41,13 @@ global_route -start_incremental
 # Drivers of nets near the slew limit are sized up first
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
+# Setup on sign-off's wires, where the flow's own estimate left it short (a
+# hold buffer of 249 ps on a path from u_seed to u_bcast once missed by
+# 9 ps), before hold, which then keeps what setup gained
+if {[worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
