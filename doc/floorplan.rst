@@ -233,16 +233,22 @@ The 389 stream pins are on M3 along the south edge in the frozen order, about 1.
 26.5 um: ``scan_en``, ``scan_in``, ``scan_out``, ``csr_req``, ``csr_write``, ``csr_addr``,
 ``csr_wdata``, ``reg_clk``, ``reg_rst_n``, ``csr_ack`` and ``csr_rdata``, south to north.
 
-The top's rows have M1 and M2 rails and M5 straps of 0.216 um in pairs every 2.7 um. M8 and M9 straps
-of 1.6 um alternate VDD and VSS every 2.7 um, with a stack through M6 and M7 at every lane M5 strap
-under an M8 strap: five rows of cuts at a pitch of 0.078 um, which keeps the M6 pieces to 0.37 um
-across M6's direction (the rules allow 0.64 um) and puts as many V7 rows as V6 rows inside each M7
-piece. M8 to M9 cuts are at 0.114 um. The bumps of section 4.2 form a
+The top's rows have M1 and M2 rails and M5 straps of 0.216 um in pairs every 2.7 um. The M9 straps
+of 1.6 um alternate VDD and VSS every 2.7 um. On M8 each rail's strap is four straps of 0.48 um at a
+pitch of 0.6 um (2.28 um in all), alternating with the other rail's every 2.7 um; from 0.5 um of width
+the rules ask 0.5 um of space along a long run, below it 0.04 um. A stack through M6 and M7 joins
+every M8 strap to every lane M5 strap and top M5 strap that it crosses, with at most seven rows of cuts
+at a pitch of 0.078 um: a taller stack leaves an M6 piece over the 0.64 um that the rules allow across
+M6's direction. Under a 0.48 um strap a stack holds six rows, so each crossing of a rail has 24 rows.
+Where an M5 strap ends under an M8 strap the grid builder puts more V7 than V6 rows, and the end cuts
+of V7 then lie outside the M7 piece; those 280 end stacks are removed after the grid is built. M8 to
+M9 cuts are at 0.114 um. The bumps of section 4.2 form a
 15 x 15 grid of 28.3 um (113 VDD, 112 VSS), each a 1.6 x 16 um pin on the nearest M9 strap of its rail.
 At 92 mW a lane and 64 mW of top logic the estimated drop is 12.2 mV on VDD (1.75%) and 10.9 mV on VSS
-(1.56%); half the strap density gave 55 mV in the strip. The stacks block M6 in 0.37 um bands every
-2.7 um over the lanes (1.6 um before the stacks were cut to five rows, when the north buses crossed
-the south row on M7 alone).
+(1.56%); half the strap density gave 55 mV in the strip. One 1.6 um M8 strap with stacks of 20 rows
+dropped 1.94% at sign-off and broke both rules above; the same strap with five rows dropped 2.58%.
+The stacks block M6 in four 0.44 um bands per rail over the lanes, so the north buses cross the south
+row mostly on M7.
 
 The 17 chains are stitched after a placement by wire length. Chain 2k + j runs from its west pin
 through its share of the top's core flops (channel flops to the north lanes' chains by x, the strip's

@@ -16,8 +16,8 @@ set core  [$block getCoreArea]
 # Mesh
 # ----------------------------------------------------------------------------
 
-# Straps of 1.6 um alternate VDD and VSS every 2.7 um on M8 and M9, so each
-# rail repeats every 5.4 um. At 0.8 W a mesh of half this density, with the
+# Straps of 1.6 um alternate VDD and VSS every 2.7 um on M9, and groups of
+# four narrower straps on M8 (below), so each rail repeats every 5.4 um. At 0.8 W a mesh of half this density, with the
 # lane's M5 straps of 0.12 um every 5.4 um in the top's rows, dropped 55 mV in
 # the south strip and 21 mV at the lanes. The M8 phase puts a strap of each
 # rail over the rows of the central channel, whose short M5 straps have no
