@@ -111,6 +111,7 @@ early-top: $(TOP_NETLIST)
 include flow/mce_top/top.mk
 include flow/mce_lane/backend.mk
 include flow/mce_top/backend.mk
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Checks
