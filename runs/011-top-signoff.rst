@@ -55,3 +55,6 @@ stands in the pending list.
 
 The DRC of the top had not ended when this record was written. A top
 rebuilt after the scan fix needs its repair rounds and a whole run again.
+
+Run 012 rebuilt the top from placement with the stitch mended, and its
+whole run, DRC included, passed.

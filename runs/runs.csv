@@ -15,3 +15,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 006,mce_top,eco,0.0346,0.000,0.014,,0,3781,27412,round 1 on sign-off parasitics; 45 nets on wide M7; sign-off run 5 leaves 8 pins over
 006,mce_top,eco,0.0538,0.000,0.014,,0,3788,27509,round 2; 7 nets on wide M7; sign-off run 6 leaves 2 pins over
 006,mce_top,eco,0.0512,0.000,0.014,,0,3790,27520,round 3; 2 nets on wide M7; sign-off run 7 passes timing and layout but power and ir
+012,mce_top,detailed route,0.0377,0.000,0.0092,,0,3803,28580,rebuilt from placement with the synchronizer stitch and the four-strap M8 grid; sign-off run 3; 56 pins over the slew limit; drop 1.76%
+012,mce_top,eco,0.0131,0.000,0.0153,,0,3865,,round 1 on sign-off parasitics (50 buffers sized; 10 nets on wide M7); sign-off run 5 leaves 5 pins over
+012,mce_top,eco,0.0133,0.000,0.0153,,0,,,round 2 (1 sized; 1 wide); sign-off run 6 leaves 2 pins over
+012,mce_top,sign-off,0.0134,0.000,0.0153,,0,3869,29569,round 3 (2 sized; 1 wide); whole run SIGNOFF PASS; DRC and LVS pass; flat setup +42.0 ps; hold +10.1 ps
