@@ -368,17 +368,20 @@ Place                        Points  Missed                              Propose
                                                                          operation.
 ===========================  ======  ==================================  ==================================================
 
-8 Not Run
-=========
+8 Runs of This Revision
+=======================
 
-The following were not run for this revision. The RTL, the model and the
-unit benches did not change with it.
+This revision changes the layout of the top only (scan stitch, supply grid,
+repair rounds); the RTL, the model and the benches are as at the RTL freeze.
+The following ran on its final netlists (run 012):
 
-* The unit benches (``tests/unit/run_*.sh``, with and without ``--faults``).
-* ``python3 tests/num/run_num_checks.py`` and
-  ``python3 tests/model/run_model_checks.py``.
-* ``bash tests/xcheck/run_xcheck.sh`` and
-  ``bash tests/scan/run_scan_check.sh lane``.
-* The sign-off gate-level runs (``gatesim``) and the coverage of the lane
-  configuration.
-* The bench time under 40 s on a quiet machine (section 2.3).
+* The scan shift simulation through every chain of both final netlists
+  (``make scan-final``): 4 lane chains and 17 top chains, no wrong bit.
+* The cell audit of both final netlists (``make audit-final``).
+* Flat timing across both levels in both modes (``make flat-timing``).
+* The whole sign-off run of the top, with gate-level simulation, coverage,
+  mutants and the bench.
+
+Beyond what CI runs on landing (``make test``), the following were not run
+for this revision: the unit benches with ``--faults`` and the bench time
+under 40 s on a quiet machine (section 2.3).
