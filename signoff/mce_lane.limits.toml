@@ -33,3 +33,12 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Frozen with the RTL: 52% starting utilization, 100.116 x 197.100 um
+[[goal]]
+figure = "die_area_um2"
+max    = 19740

@@ -84,3 +84,13 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_path_steps_per_kcycle"
 min    = 666
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Frozen with the RTL: two rows of four lanes with 11.9 um channels and the
+# south strip, 437.346 x 434.700 um
+[[goal]]
+figure = "die_area_um2"
+max    = 190200
