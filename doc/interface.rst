@@ -248,7 +248,8 @@ Address   Name             Access  Reset         Content
 0x0000    ``ID``           RO      0x4D434531    identification
 0x0004    ``LANE_ENABLE``  RW      0x000000FF    [7:0] lanes that take jobs, read at job start
 0x0008    ``STATUS``       RO      0x00000000    [0] job running or result pending, [1] descriptor
-                                                 held, [15:8] lane busy, [16] core in reset
+                                                 held, [15:8] lane busy, [16] core in reset,
+                                                 [31:24] lane error
 0x000C    ``ERROR``        RW1C    0x00000000    [0] framing, [1] job rejected, [2] martingale
                                                  correction undefined, [3] invalid path,
                                                  [4] sum saturated
@@ -261,7 +262,10 @@ Address   Name             Access  Reset         Content
 
 ``STATUS`` bit 0 is high from a job's start until its last result beat
 transfers, and bit 1 while a complete descriptor is held and not yet
-started. ``JOBS`` counts when a result's last beat transfers. ``STEPS`` adds
+started. Bits 31 to 24 follow the lanes' ``lane_error`` outputs (section
+5.2), so that a host can tell which lanes raised the flags that ``ERROR``
+gathers. They stay set after the job's result until the lane's next start.
+``JOBS`` counts when a result's last beat transfers. ``STEPS`` adds
 the quadratic and exponential counts of each job that ran, and ``CYCLES``
 counts from a job's start until its result is formed. ``ERROR`` bits 1 to 4
 are raised when the result of the job is formed, and bit 0 when a beat is

@@ -17,6 +17,7 @@ module mce_core_regs (
   input  logic        job_active,
   input  logic        descriptor_held,
   input  logic [7:0]  lane_busy,
+  input  logic [7:0]  lane_error,
   input  logic        framing_error,
   input  logic        result_formed,
   input  logic        result_rejected,
@@ -125,7 +126,7 @@ module mce_core_regs (
   always_comb begin
     case (access_index)
       LANE_ENABLE: access_rdata = {24'd0, lane_enable_q};
-      STATUS:      access_rdata = {16'd0, lane_busy, 6'd0, descriptor_held, job_active};
+      STATUS:      access_rdata = {lane_error, 8'd0, lane_busy, 6'd0, descriptor_held, job_active};
       ERROR:       access_rdata = {27'd0, error_q};
       JOBS:        access_rdata = jobs_q;
       STEPS_LO:    access_rdata = steps_q[31:0];

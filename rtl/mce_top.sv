@@ -433,6 +433,7 @@ module mce_top (
     .job_active        (job_active),
     .descriptor_held   (descriptor_held),
     .lane_busy         (lane_busy),
+    .lane_error        (lane_error),
     .framing_error     (framing_error),
     .result_formed     (form_result),
     .result_rejected   (result_flags[0]),
@@ -451,10 +452,9 @@ module mce_top (
   // Tied off until scan insertion stitches the chains
   assign scan_out = 17'd0;
 
-  // Lane error, the low address bits and the high write bits have no
-  // register to go to
+  // The low address bits and the high write bits have no register to go to
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in, lane_scan_out, lane_error, csr_addr[1:0], csr_wdata[31:8], result_flags[4:1]};
+  assign unused_inputs = ^{scan_in, lane_scan_out, csr_addr[1:0], csr_wdata[31:8], result_flags[4:1]};
 
 endmodule
