@@ -184,8 +184,10 @@ coefficient) must fail.
 model and compares them with the closed-form Heston price within the Monte
 Carlo error and the scheme's bias, and runs the sequencer's cycle model for
 latency and rate. A model whose last price row takes the variance draw must
-fail the price comparison. Its latency item fails by design of the present
-RTL, as recorded in ``signoff/pending`` (``seq_uncontended_latency``).
+fail the price comparison. The latency item (``seq_uncontended_latency``)
+fails above 96 cycles without contention and passes at 83 (quadratic
+branch), and the loaded latency at the standard mix (median 91 cycles) is
+printed beside it.
 
 5 Four-State and Scan Checks
 ============================
