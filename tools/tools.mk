@@ -36,8 +36,9 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-# The flow's make, run with the place-and-route tool in place of OpenROAD
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make, run with the place-and-route tool in place of OpenROAD.
+# Its goals run in turn even under a parallel make of the project.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
 # $(call pnr_script,script,log): a script of OpenROAD commands in one session
