@@ -16,9 +16,11 @@ all: place-lane
 
 # Content keys: a key file is rewritten only when the hash of its inputs
 # changes, so that an edit that leaves the content as it was redoes nothing.
+# The date line of an extracted SPEF is left out, since it differs at every
+# extraction of the same layout.
 define content_key
 	@mkdir -p $(dir $@)
-	@( cat $(1) /dev/null; echo "$(2)" ) | sha256sum > $@.new
+	@( sed '/^\*DATE /d' $(1) /dev/null; echo "$(2)" ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -108,10 +110,12 @@ synth-top: $(TOP_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/mce_top.toml --early $(TOP_NETLIST)
 
-include flow/mce_top/top.mk
 include flow/mce_lane/backend.mk
+include flow/mce_top/top.mk
 include flow/mce_top/backend.mk
 include flow/signoff.mk
+include flow/views.mk
+include flow/integration.mk
 
 # ----------------------------------------------------------------------------
 # Checks

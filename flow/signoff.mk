@@ -3,43 +3,46 @@
 # ----------------------------------------------------------------------------
 
 # make signoff rebuilds the lane from its RTL to GDS, repairs it on the
-# parasitics of a sign-off run of its own, signs it off, writes its views,
-# builds the top on them through its repair rounds, signs the top off with the
-# lane as a hardened block, and then runs the project's own checks on the
-# final netlists. The stages are called in turn by make, each of which
-# starts again only when its inputs' content changed.
+# parasitics of a sign-off run of its own, writes its views, builds the top
+# on them through its repair rounds while the lane's whole run goes on beside
+# them, signs the top off with the lane as a hardened block, and then runs
+# the project's own checks on the final netlists. Every stage starts again
+# only when the content of its inputs changed, and every sign-off run reads
+# its variant's layout where the flow wrote it, so that no stage rewrites a
+# layout under judgement.
 
-.PHONY: signoff signoff-lane-whole signoff-top-whole signoff-own audit-final scan-final
+.PHONY: signoff signoff-lane-whole signoff-top-whole signoff-own audit-final scan-final top-rounds \
+        signoff-verdicts
 
-SIGNOFF_JOBS ?= 8
+# Whole runs compare their figures with runs/signoff.csv by default;
+# SIGNOFF_RECORD=1 records them instead, after a change of the layouts
+# The lane's run shares the machine with the top's rounds, the top's runs alone
+LANE_WHOLE_JOBS ?= 6
+TOP_WHOLE_JOBS  ?= 12
+SIGNOFF_RECORD  ?=
+WHOLE_FLAGS      = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),--record)
+
+# What a whole run reads beside the layouts
+WHOLE_SOURCES = $(sort $(shell git ls-files rtl tb tests model constraints signoff designs design.json \
+                  runs/signoff.csv 2>/dev/null))
 
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
 
-# The sign-off run whose parasitics the lane's repair reads. It judges the
-# finished lane before the repair, which rewrites that layout in place, so it
-# follows the finish stage's key and not the layout's date, and a repaired
-# layout is finished again from the routed one first.
-LANE_JUDGE ?= build/signoff-lane-3
 LANE_WHOLE := build/signoff/mce_lane
 
-$(LANE_JUDGE)/report.json: $(LANE)/finish.key
-	if [ -f $(LANE)/eco.done ]; then rm -f $(LANE)/eco.done $(LANE_GDS); fi
-	$(MAKE) --no-print-directory finish-lane
-	-$(SIGNOFF) run signoff/mce_lane.toml --only timing,layout,logic -j 4 --out $(LANE_JUDGE) > $(LANE_JUDGE).log 2>&1
-	@test -f $@ -a -f $(LANE_JUDGE)/parasitics/SS.spef || (tail -20 $(LANE_JUDGE).log; echo "no parasitics in $(LANE_JUDGE)"; false)
+$(LANE)/whole.key: $(LANE_FINAL_GDS) FORCE
+	$(call content_key,$(LANE)/eco.key $(WHOLE_SOURCES),$(WHOLE_FLAGS))
 
-# The repair names the run that it read
-$(LANE)/eco.done: $(LANE_JUDGE)/report.json
-	$(MAKE) --no-print-directory eco-lane LANE_ECO_FROM=$(LANE_JUDGE)
-	echo "$(LANE_JUDGE)" > $@
+# The stamp is written only when the run ends with PASS or OPEN
+$(LANE_WHOLE).done: $(LANE)/whole.key
+	@rm -f $@
+	$(SIGNOFF) run signoff/mce_lane.toml -j $(LANE_WHOLE_JOBS) $(WHOLE_FLAGS) > $(LANE_WHOLE).log 2>&1 \
+	    || (tail -40 $(LANE_WHOLE).log; false)
+	@tail -1 $(LANE_WHOLE).log | tee $@
 
-# The whole run, recorded; the top's run reads its verdict
-$(LANE_WHOLE)/report.json: $(LANE)/eco.done
-	$(SIGNOFF) run signoff/mce_lane.toml -j $(SIGNOFF_JOBS) --record
-
-signoff-lane-whole: $(LANE_WHOLE)/report.json
+signoff-lane-whole: $(LANE_WHOLE).done
 
 # ----------------------------------------------------------------------------
 # Top
@@ -56,11 +59,11 @@ TOP_WHOLE      := build/signoff/mce_top
 # $(call top_judge,variant)
 define top_judge
 $(TOP_JUDGE_$(1))/report.json: $(call ECO_RESULTS,$(1))/6_final.gds
-	cp $(call ECO_RESULTS,$(1))/6_final.def $(TOP_DEF)
-	cp $(call ECO_RESULTS,$(1))/6_final.gds $(TOP_GDS)
-	-$(SIGNOFF) run signoff/mce_top.toml --only timing,layout -j 4 --out $(TOP_JUDGE_$(1)) > $(TOP_JUDGE_$(1)).log 2>&1
+	@mkdir -p $(dir $(TOP_JUDGE_$(1)))
+	-$(SIGNOFF) run signoff/mce_top.toml -D variant=$(1) --only timing,layout -j 4 --out $(TOP_JUDGE_$(1)) \
+	    > $(TOP_JUDGE_$(1)).log 2>&1
 	@test -f $$@ -a -f $(TOP_JUDGE_$(1))/parasitics/SS.spef || (tail -20 $(TOP_JUDGE_$(1)).log; echo "no parasitics in $(TOP_JUDGE_$(1))"; false)
-	@grep -h "^FAIL\|^PASS" $(TOP_JUDGE_$(1)).log
+	@grep -h "^FAIL\|^PASS\|^SIGNOFF" $(TOP_JUDGE_$(1)).log
 endef
 
 $(foreach variant,base eco eco2,$(eval $(call top_judge,$(variant))))
@@ -70,26 +73,33 @@ $(TOP)/eco.key:  $(TOP_JUDGE_base)/report.json
 $(TOP)/eco2.key: $(TOP_JUDGE_eco)/report.json
 $(TOP)/eco3.key: $(TOP_JUDGE_eco2)/report.json
 
-# The whole run on the last round, recorded, with the lane's whole run done
-$(TOP_WHOLE)/report.json: $(TOP_LAST_FINAL) $(LANE_WHOLE)/report.json $(TOP_NETLIST)
-	cp $(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.def $(TOP_DEF)
-	cp $(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.gds $(TOP_GDS)
-	$(SIGNOFF) run signoff/mce_top.toml -j $(SIGNOFF_JOBS) --record
+top-rounds: $(TOP_LAST_FINAL) $(TOP)/layout/$(TOP_ECO_LAST)_6_final.figures
 
-signoff-top-whole: $(TOP_WHOLE)/report.json
+# The whole run on the last round, once the lane's whole run has passed on
+# the same lane layout
+$(TOP)/whole.key: $(TOP_LAST_FINAL) $(LANE_WHOLE).done FORCE
+	$(call content_key,$(TOP)/$(TOP_ECO_LAST).key $(LANE)/whole.key $(LANE_VIEW_FILES) $(WHOLE_SOURCES),$(WHOLE_FLAGS))
+
+$(TOP_WHOLE).done: $(TOP)/whole.key
+	@rm -f $@
+	$(SIGNOFF) run signoff/mce_top.toml -j $(TOP_WHOLE_JOBS) $(WHOLE_FLAGS) > $(TOP_WHOLE).log 2>&1 \
+	    || (tail -40 $(TOP_WHOLE).log; false)
+	@tail -1 $(TOP_WHOLE).log | tee $@
+
+signoff-top-whole: $(TOP_WHOLE).done
 
 # ----------------------------------------------------------------------------
 # Own checks on the final netlists
 # ----------------------------------------------------------------------------
 
-LANE_FINAL_DEF := $(LANE_RESULTS)/6_final.def
+LANE_FINAL_DEF := $(LANE_FINAL_RESULTS)/6_final.def
 TOP_FINAL_DEF   = $(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.def
 
-audit-final: lib
+audit-final: $(LANE_FINAL_GDS) $(TOP_LAST_FINAL) | lib
 	$(PYTHON) scripts/cell_audit.py --removed $(LIB)/dont_use.txt --label mce_lane-final $(LANE_FINAL_DEF)
 	$(PYTHON) scripts/cell_audit.py --removed $(LIB)/dont_use.txt --label mce_top-final $(TOP_FINAL_DEF)
 
-scan-final:
+scan-final: $(LANE_FINAL_GDS) $(TOP_LAST_FINAL)
 	SCAN_LANE_DEF=$(abspath $(LANE_FINAL_DEF)) SCAN_TOP_DEF=$(abspath $(TOP_FINAL_DEF)) bash tests/scan/run_scan_check.sh lane top
 
 signoff-own: audit-final floorplan-check scan-final flat-timing
@@ -98,12 +108,17 @@ signoff-own: audit-final floorplan-check scan-final flat-timing
 # Whole chain
 # ----------------------------------------------------------------------------
 
-# In turn: the lane's run must be whole before its views are written, and the
-# views before the top is placed.
+# The lane first, since the top is placed on its views. Its whole run then
+# goes on beside the top's rounds (two jobs; the flow's own make is called
+# with one), and the top's whole run waits for its verdict.
 signoff:
-	$(MAKE) --no-print-directory signoff-lane-whole
-	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory finish-top
-	$(MAKE) --no-print-directory eco3-top
+	$(MAKE) --no-print-directory eco-lane
+	$(MAKE) --no-print-directory -k -j 2 signoff-lane-whole top-rounds
 	$(MAKE) --no-print-directory signoff-top-whole
 	$(MAKE) --no-print-directory signoff-own picture-lane picture-top-routed
+	$(MAKE) --no-print-directory signoff-verdicts
+
+# Signed off only when both whole runs say PASS
+signoff-verdicts:
+	@cat $(LANE_WHOLE).done $(TOP_WHOLE).done
+	@grep -q "SIGNOFF PASS" $(LANE_WHOLE).done && grep -q "SIGNOFF PASS" $(TOP_WHOLE).done

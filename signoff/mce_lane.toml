@@ -5,10 +5,15 @@
 include = "signoff/mce_lane.limits.toml"
 design  = "designs/mce_lane.json"
 
+# The repaired lane by default; the run that the repair reads judges the
+# finished one before it (-D variant=base)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/mce_lane/synth/mce_lane.v"
-def   = "build/mce_lane/flow/results/asap7/mce_lane/base/6_final.def"
-gds   = "build/mce_lane/flow/results/asap7/mce_lane/base/6_final.gds"
+def   = "build/mce_lane/flow/results/asap7/mce_lane/$variant/6_final.def"
+gds   = "build/mce_lane/flow/results/asap7/mce_lane/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -5,10 +5,15 @@
 include = "signoff/mce_top.limits.toml"
 design  = "design.json"
 
+# The last repair round by default; the runs that the rounds read judge the
+# layouts before them (-D variant=base, eco or eco2)
+[vars]
+variant = "eco3"
+
 [files]
 synth = "build/mce_top/synth/mce_top.v"
-def   = "build/mce_top/layout/mce_top.def"
-gds   = "build/mce_top/layout/mce_top.gds"
+def   = "build/mce_top/flow/results/asap7/mce_top/$variant/6_final.def"
+gds   = "build/mce_top/flow/results/asap7/mce_top/$variant/6_final.gds"
 
 # The ports, the stream pins' order on the south edge and the outline are
 # frozen with the RTL (Magdalena-MCE Specification, section 7): the clock
@@ -24,7 +29,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "mce_lane"
 lef  = "build/lane-views/mce_lane.lef"
-gds  = "build/mce_lane/flow/results/asap7/mce_lane/base/6_final.gds"
+gds  = "build/mce_lane/flow/results/asap7/mce_lane/eco/6_final.gds"
 lib  = { slow = "build/lane-views/mce_lane_slow.lib", typical = "build/lane-views/mce_lane_typical.lib", fast = "build/lane-views/mce_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------

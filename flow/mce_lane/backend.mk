@@ -65,21 +65,47 @@ $(LANE)/layout/6_final.figures: $(LANE_GDS)
 # ECO
 # ----------------------------------------------------------------------------
 
-# Repairs the finished lane on the parasitics of a sign-off run of it
-# (LANE_ECO_FROM), routes the change and streams the GDS again. The run must
-# have judged the DEF as it stands, which a finish after it overwrites.
-LANE_ECO_FROM ?=
+# The repair reads the parasitics of a sign-off run on the finished lane
+# (LANE_JUDGE) and writes its result as a variant of its own (eco), so that
+# the finished layout that the run judged stays as it was. The lane's final
+# layout is that variant's.
+LANE_JUDGE         ?= build/signoff-judge/mce_lane-base
+LANE_ECO_RESULTS   := $(LANE)/flow/results/asap7/mce_lane/eco
+LANE_FINAL_RESULTS := $(LANE_ECO_RESULTS)
+LANE_FINAL_GDS     := $(LANE_ECO_RESULTS)/6_final.gds
 
-eco-lane: $(LANE_GDS)
-	@test -n "$(LANE_ECO_FROM)" || (echo "eco-lane: name the sign-off run's folder as LANE_ECO_FROM"; false)
-	@judged=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
-	    $(LANE_ECO_FROM)/report.json $(LANE_RESULTS)/6_final.def); \
+$(LANE_JUDGE)/report.json: $(LANE_GDS)
+	@mkdir -p $(dir $(LANE_JUDGE))
+	-$(SIGNOFF) run signoff/mce_lane.toml -D variant=base --only timing,layout,logic -j 4 --out $(LANE_JUDGE) \
+	    > $(LANE_JUDGE).log 2>&1
+	@test -f $@ -a -f $(LANE_JUDGE)/parasitics/SS.spef || (tail -20 $(LANE_JUDGE).log; echo "no parasitics in $(LANE_JUDGE)"; false)
+	@grep -h "^FAIL\|^PASS\|^SIGNOFF" $(LANE_JUDGE).log
+
+# The run must have judged the finished layout as it stands
+$(LANE)/eco.key: $(LANE_GDS) $(LANE_JUDGE)/report.json FORCE
+	@judged=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]))' \
+	    $(LANE_JUDGE)/report.json $(LANE_RESULTS)/6_final.def); \
 	test "$$judged" = "$$(sha256sum < $(LANE_RESULTS)/6_final.def | cut -d' ' -f1)" \
-	    || (echo "eco-lane: $(LANE_ECO_FROM) judged another layout"; false)
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mce_lane/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_SIGNOFF=$(abspath $(LANE_ECO_FROM)) > $(LANE)/layout/eco.log 2>&1 || (tail -30 $(LANE)/layout/eco.log; false)
+	    || (echo "eco-lane: $(LANE_JUDGE) judged another layout"; false)
+	$(call content_key,$(LANE)/finish.key flow/mce_lane/eco.tcl $(LANE_JUDGE)/parasitics/SS.spef $(LANE_JUDGE)/parasitics/FF.spef,)
+
+$(LANE_ECO_RESULTS)/6_final.odb: $(LANE)/eco.key
+	@mkdir -p $(LANE_ECO_RESULTS)
+	$(LANE_FLOW) FLOW_VARIANT=eco ECO_SOURCE=base run RUN_SCRIPT=$(CURDIR)/flow/mce_lane/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_SIGNOFF=$(abspath $(LANE_JUDGE)) > $(LANE)/layout/eco.log 2>&1 || (tail -30 $(LANE)/layout/eco.log; rm -f $@; false)
 	@grep -h "^before\|^after\|FLW-0961" $(LANE)/layout/eco.log
-	$(LANE_FLOW) do-gds >> $(LANE)/layout/eco.log 2>&1
+
+$(LANE_FINAL_GDS): $(LANE_ECO_RESULTS)/6_final.odb
+	$(LANE_FLOW) FLOW_VARIANT=eco do-gds > $(LANE)/layout/eco_gds.log 2>&1 || (tail -30 $(LANE)/layout/eco_gds.log; false)
+
+# The figures extract the repaired lane, whose SPEF flat timing reads
+$(LANE)/layout/eco_6_final.figures: $(LANE_FINAL_GDS) flow/mce_lane/figures.tcl
+	$(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/mce_lane/figures.tcl RUN_LOG_NAME_STEM=figures_6_final \
+	    FIGURES_STAGE=6_final FIGURES_FILE=$(abspath $@) > $(LANE)/layout/figures_eco_6_final.log 2>&1 \
+	    || (tail -20 $(LANE)/layout/figures_eco_6_final.log; false)
+	@cat $@
+
+eco-lane: $(LANE_FINAL_GDS) $(LANE)/layout/eco_6_final.figures
 
 cts-lane: $(LANE_CTS) $(LANE)/layout/4_cts.figures
 grt-lane: $(LANE_GRT) $(LANE)/layout/5_1_grt.figures
@@ -90,16 +116,16 @@ finish-lane: $(LANE_GDS) $(foreach stage,4_cts 5_1_grt 6_final,$(LANE)/layout/$(
 # Picture and sign-off
 # ----------------------------------------------------------------------------
 
-$(LANE_PICTURE): $(LANE_GDS) flow/mce_lane/picture.tcl
-	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LANE_RESULTS)/6_final.def LAYOUT_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+$(LANE_PICTURE): $(LANE_FINAL_GDS) flow/mce_lane/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LANE_FINAL_RESULTS)/6_final.def LAYOUT_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_splash flow/mce_lane/picture.tcl > $(LANE)/layout/picture.log 2>&1 \
 	    || (tail -20 $(LANE)/layout/picture.log; false)
 
 picture-lane: $(LANE_PICTURE)
 
-# Timing, layout and logic on the routed lane. Each run keeps its own folder
-# (LANE_SIGNOFF), and the decks are left to the whole run.
+# Timing, layout and logic on the repaired lane. Each run keeps its own
+# folder (LANE_SIGNOFF), and the decks are left to the whole run.
 LANE_SIGNOFF ?= build/signoff-lane
 
-signoff-lane: $(LANE_GDS)
+signoff-lane: $(LANE_FINAL_GDS)
 	$(SIGNOFF) run signoff/mce_lane.toml --only timing,layout,logic -j 4 --out $(LANE_SIGNOFF)

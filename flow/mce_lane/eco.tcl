@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -96,9 +96,10 @@ foreach {corner file} {slow SS fast FF} {
 }
 slack_line "after"
 
-# The flow's SPEF of this stage is stale now, and the figures extract afresh
+# The figures extract the repaired lane afresh
 file delete $::env(RESULTS_DIR)/6_final.spef
 write_db $::env(RESULTS_DIR)/6_final.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def

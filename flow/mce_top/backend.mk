@@ -2,18 +2,14 @@
 # backend.mk   Top clock tree, routing, finish and sign-off
 # ----------------------------------------------------------------------------
 
-LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
-
 TOP_FLOW_RUN = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mce_top/config.mk TOP_BUILD=$(abspath $(TOP)) \
-               LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_GDS)) \
+               LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_FINAL_GDS)) \
                DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 TOP_CTS     := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT     := $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE   := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL   := $(TOP_RESULTS)/6_final.gds
-TOP_DEF     := $(TOP)/layout/mce_top.def
-TOP_GDS     := $(TOP)/layout/mce_top.gds
 TOP_IMAGE   := doc/images/mce_top.png
 
 OPENROAD ?= openroad
@@ -54,20 +50,20 @@ $(TOP_ROUTE): $(TOP)/route.key
 	@grep -h "Number of violations" $(TOP)/layout/route.log | tail -1
 
 $(TOP)/finish.key: $(TOP_ROUTE) FORCE
-	$(call content_key,$(TOP)/route.key flow/mce_top/final_rc.tcl flow/mce_top/final_timing.tcl $(LANE_GDS),)
+	$(call content_key,$(TOP)/route.key flow/mce_top/final_rc.tcl flow/mce_top/final_timing.tcl $(LANE_FINAL_GDS),)
 
 # The lanes' own GDS is merged in the last step
 $(TOP_FINAL): $(TOP)/finish.key
-	@test -f $(LANE_GDS) || (echo "finish-top: no lane GDS at $(LANE_GDS)"; false)
+	@test -f $(LANE_FINAL_GDS) || (echo "finish-top: no lane GDS at $(LANE_FINAL_GDS)"; false)
 	$(TOP_FLOW_RUN) do-finish do-gds > $(TOP)/layout/finish.log 2>&1 || (tail -30 $(TOP)/layout/finish.log; false)
 
 # The repair on the routed database runs in rounds, each a variant of its own
 # (eco, eco2, eco3) whose final report and GDS the flow writes as for the
 # base. A round reads the parasitics of a sign-off run on the layout before
 # it, and stops unless that run read the same DEF.
-ECO_PARASITICS  ?= build/signoff-top-3/parasitics
-ECO2_PARASITICS ?= build/signoff-top-5/parasitics
-ECO3_PARASITICS ?= build/signoff-top-6/parasitics
+ECO_PARASITICS  ?= build/signoff-judge/mce_top-base/parasitics
+ECO2_PARASITICS ?= build/signoff-judge/mce_top-eco/parasitics
+ECO3_PARASITICS ?= build/signoff-judge/mce_top-eco2/parasitics
 
 ECO_RESULTS = $(TOP)/flow/results/asap7/mce_top/$(1)
 
@@ -78,9 +74,9 @@ TOP_LAST_FINAL  := $(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.gds
 define eco_source_check
 	@$(PYTHON) -c 'import hashlib, json, sys; \
 	    seen = json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]); \
-	    own = hashlib.sha256(open(sys.argv[3], "rb").read()).hexdigest(); \
-	    sys.exit(0 if seen == own else "eco: " + sys.argv[1] + " was not run on " + sys.argv[3])' \
-	    $(dir $(1))report.json $(TOP_DEF) $(2)
+	    own = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(0 if seen == own else "eco: " + sys.argv[1] + " was not run on " + sys.argv[2])' \
+	    $(dir $(1))report.json $(2)
 endef
 
 # $(call eco_round,variant,source variant,key before,parasitics)
@@ -106,8 +102,6 @@ $(TOP)/layout/$(1)_6_final.figures: $(call ECO_RESULTS,$(1))/6_final.gds flow/mc
 	@cat $$@
 
 $(1)-top: $(call ECO_RESULTS,$(1))/6_final.gds $(TOP)/layout/$(1)_6_final.figures
-	cp $(call ECO_RESULTS,$(1))/6_final.def $(TOP_DEF)
-	cp $(call ECO_RESULTS,$(1))/6_final.gds $(TOP_GDS)
 endef
 
 $(eval $(call eco_round,eco,base,$(TOP)/finish.key,$(ECO_PARASITICS)))
@@ -127,11 +121,9 @@ cts-top: $(TOP_CTS) $(TOP)/layout/4_cts.figures
 grt-top: $(TOP_GRT) $(TOP)/layout/5_1_grt.figures
 route-top: $(TOP_ROUTE)
 
-# The layout that sign-off reads is the routed base after finish-top, and a
-# repaired variant after eco-top, eco2-top or eco3-top
+# Sign-off reads a variant's layout where the flow wrote it (-D variant=base,
+# eco, eco2 or eco3), so that no stage copies over a layout under judgement
 finish-top: $(TOP_FINAL) $(foreach stage,4_cts 5_1_grt 6_final,$(TOP)/layout/$(stage).figures)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_DEF)
-	cp $(TOP_FINAL) $(TOP_GDS)
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off
@@ -145,12 +137,13 @@ $(TOP_IMAGE): $(TOP_LAST_FINAL) flow/mce_top/picture_routed.tcl
 
 picture-top-routed: $(TOP_IMAGE)
 
-# Timing and layout on the routed top. Each run keeps its own folder
-# (TOP_SIGNOFF), and the decks are left to the whole run.
+# Timing and layout on a variant of the routed top (TOP_VARIANT). Each run
+# keeps its own folder (TOP_SIGNOFF), and the decks are left to the whole run.
 TOP_SIGNOFF ?= build/signoff-top
+TOP_VARIANT ?= $(TOP_ECO_LAST)
 
 signoff-top:
-	$(SIGNOFF) run signoff/mce_top.toml --only timing,layout -j 4 --out $(TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/mce_top.toml -D variant=$(TOP_VARIANT) --only timing,layout -j 4 --out $(TOP_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -166,13 +159,13 @@ FLAT_LIBS_fast = $(VIEW_LIBS_fast)
 define flat_run
 	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" DESIGN_SDC=$(TOP_SDC) \
 	    TOP_NETLIST=$(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.v TOP_SPEF=$(FLAT_TOP_SPEF) \
-	    LANE_NETLIST=$(LANE_RESULTS)/6_final.v LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    LANE_NETLIST=$(LANE_FINAL_RESULTS)/6_final.v LANE_SPEF=$(LANE_FINAL_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(FLAT_TIMING)/$(1)_$(2).txt PATHS_FILE=$(FLAT_TIMING)/$(1)_$(2)_paths.txt \
 	    $(call pnr_script,flow/flat_timing.tcl,$(FLAT_TIMING)/$(1)_$(2).log)
 
 endef
 
-flat-timing: $(TOP_LAST_FINAL)
+flat-timing: $(TOP_LAST_FINAL) $(LANE)/layout/eco_6_final.figures
 	@mkdir -p $(FLAT_TIMING)
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))
 	@printf "%-8s %-6s %10s %12s %10s %12s  %s\n" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Worst ends" \

@@ -144,7 +144,7 @@ export ECO_SETUP_MARGIN = 10
 # ----------------------------------------------------------------------------
 
 # The lanes' layout comes from the lane's own GDS and is merged into the top's
-LANE_GDS              ?= $(MCE_ROOT)/build/mce_lane/flow/results/asap7/mce_lane/base/6_final.gds
+LANE_GDS              ?= $(MCE_ROOT)/build/mce_lane/flow/results/asap7/mce_lane/eco/6_final.gds
 export ADDITIONAL_GDS += $(LANE_GDS)
 
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_rc.tcl

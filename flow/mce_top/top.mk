@@ -12,9 +12,10 @@ LANE_VIEWS      := build/lane-views
 LANE_VIEW_SDC   := $(LANE_VIEWS)/mce_lane_views.sdc
 LANE_VIEW_FILES := $(LANE_VIEWS)/mce_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/mce_lane_$(corner).lib)
 
-# The lane's latest stage. Until it is routed the views rest on estimated
-# wires, and before its clock tree on ideal clocks.
-LANE_VIEW_ODB ?= $(firstword $(wildcard $(addprefix $(LANE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+# The repaired lane. An earlier stage can be named for an early start of the
+# top (LANE_VIEW_ODB=$(LANE_RESULTS)/4_cts.odb), whose views then rest on
+# estimated wires.
+LANE_VIEW_ODB ?= $(LANE_FINAL_RESULTS)/6_final.odb
 
 VIEW_LIBS_slow    = $(sort $(wildcard $(LIB)/SS/*.lib)) $(KIT)/lib/NLDM/fakeram_256x64.lib
 VIEW_LIBS_typical = $(sort $(wildcard $(LIB)/TT/*.lib)) $(KIT)/lib/NLDM/fakeram_256x64.lib
@@ -27,7 +28,7 @@ define lane_view
 	    $(call pnr_script,flow/mce_top/lane_views.tcl,$(LANE_VIEWS)/$(1).log)
 endef
 
-$(LANE_VIEWS)/views.key: FORCE | lib
+$(LANE_VIEWS)/views.key: $(LANE_VIEW_ODB) FORCE | lib
 	$(call content_key,$(LANE_VIEW_ODB) $(LANE_SDC) flow/mce_top/lane_views.tcl $(LIB)/manifest.txt,$(LANE_VIEW_ODB))
 
 # One session for each corner: with several loaded, every view would take the
