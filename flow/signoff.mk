@@ -15,12 +15,14 @@
         signoff-verdicts
 
 # Whole runs compare their figures with runs/signoff.csv by default;
-# SIGNOFF_RECORD=1 records them instead, after a change of the layouts
+# SIGNOFF_RECORD=1 records them instead, after a change of the layouts, and
+# SIGNOFF_RELEASE=1 judges them by the release bars
 # The lane's run shares the machine with the top's rounds, the top's runs alone
 LANE_WHOLE_JOBS ?= 6
 TOP_WHOLE_JOBS  ?= 12
 SIGNOFF_RECORD  ?=
-WHOLE_FLAGS      = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_RELEASE ?=
+WHOLE_FLAGS      = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),--record) $(if $(filter 1 yes,$(SIGNOFF_RELEASE)),--release)
 
 # What a whole run reads beside the layouts
 WHOLE_SOURCES = $(sort $(shell git ls-files rtl tb tests model constraints signoff designs design.json \
