@@ -115,7 +115,6 @@ include flow/mce_top/top.mk
 include flow/mce_top/backend.mk
 include flow/signoff.mk
 include flow/views.mk
-include flow/integration.mk
 
 # ----------------------------------------------------------------------------
 # Checks

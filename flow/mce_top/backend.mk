@@ -67,8 +67,9 @@ ECO3_PARASITICS ?= build/signoff-judge/mce_top-eco2/parasitics
 
 ECO_RESULTS = $(TOP)/flow/results/asap7/mce_top/$(1)
 
-TOP_ECO_LAST    := eco3
-TOP_LAST_FINAL  := $(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.gds
+TOP_ECO_LAST      := eco3
+TOP_FINAL_RESULTS := $(call ECO_RESULTS,$(TOP_ECO_LAST))
+TOP_LAST_FINAL    := $(TOP_FINAL_RESULTS)/6_final.gds
 
 # $(call eco_source_check,parasitics,DEF of the layout before the round)
 define eco_source_check
