@@ -115,6 +115,7 @@ include flow/mce_top/top.mk
 include flow/mce_top/backend.mk
 include flow/signoff.mk
 include flow/views.mk
+include flow/integration.mk
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,410 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst   The engine as a hardened macro in the chip
+   ----------------------------------------------------------------------------
+
+==================================
+Magdalena-MCE Integration Notes
+==================================
+
+1 Design
+========
+
+The engine is delivered to the chip as one hardened macro, ``mce_top``, of
+437.346 x 434.700 um in ASAP7. It holds eight hardened lanes ``mce_lane`` of
+100.116 x 197.100 um, each with four SRAMs, and the top's own logic in the
+channels between them. Every signal pin is on the south or west edge, and the
+supplies come in through a flip-chip bump array on M9. The engine runs on two
+asynchronous clocks, ``core_clk`` at 800 MHz and ``reg_clk`` at 100 MHz, each
+with its own active-low reset (``core_rst_n``, ``reg_rst_n``). It has two
+modes, ``func`` and ``shift``. Ports, formats and registers are specified in
+the Magdalena-MCE Interface, and the floorplan in the Magdalena-MCE Floorplan
+and Clocking.
+
+Every measured figure names the run that produced it. The final layouts are
+those of run 012 for the top and run 010 for the lane. The measured figures
+are kept in the tables of sections 2, 3.2, 6 and 7 and in the list of
+section 9, and section 10 names the report or target that renews each of
+them after a rebuild.
+
+2 Outline and Pins
+==================
+
+2.1 Outline and layers
+----------------------
+
+The outline, the pins and their order are frozen with the RTL. Sign-off
+compares them with the placed top on every run (the ``[frozen]`` table of the
+top's sign-off configuration), so the figures of this section hold for every
+rebuild from the same placement. The outline and layers are listed in the
+following table.
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Die                             437.346 x 434.700 um, origin at the lower left
+Core                            (0.54, 0.54) to (436.806, 434.16) um
+Signal routing                  M2 to M7, clock nets from M4
+Supply grid                     M1 and M2 rails, M4 (lanes), M5, M8 and M9
+                                straps
+Supply pins                     bump pins on M9 (section 7)
+Signal pins                     south edge on M3, west edge on M4
+Edges without pins              north, east
+==============================  ==================================================
+
+The engine uses M1 to M9 over its whole outline, so the chip can place no
+cell and route no wire inside it on those layers. Pad, the only layer above
+M9, is left to the chip's bump connections to the engine's M9 pins.
+
+2.2 South edge
+--------------
+
+The 391 south pins are the job and result streams of the network-on-chip
+adapter, with ``core_clk`` and ``core_rst_n`` in the two middle slots. They
+are on M3, each 0.018 x 0.038 um, on the 0.036 um M3 track grid, at a step of
+1.080 or 1.116 um. The stream order is frozen by the interface. The groups
+are listed from west to east in the following table, with the pin centres
+read from the final DEF of run 012.
+
+====================================  =====  ========================
+Ports, west to east                   Pins   x of the first and last
+====================================  =====  ========================
+``job_valid``                         1      1.989 um
+``job_ready``                         1      3.105 um
+``job_data[0..191]``                  192    4.221 to 216.441 um
+``core_clk``                          1      217.557 um
+``core_rst_n``                        1      218.673 um
+``job_data[192..255]``                64     219.789 to 289.773 um
+``result_valid``                      1      290.889 um
+``result_ready``                      1      292.005 um
+``result_last``                       1      293.121 um
+``result_data[0..127]``               128    294.237 to 435.357 um
+====================================  =====  ========================
+
+2.3 West edge
+-------------
+
+The 120 west pins are the register port, scan and ``reg_clk`` with its
+reset. They sit between y = 1.0 and 26.5 um, beside the top's south strip
+and below the first lane, on M4, each 0.084 x 0.024 um, on the 0.048 um M4
+track grid, at a step of 0.192 or 0.240 um. They are listed from south to
+north in the following table.
+
+====================================  =====  ========================
+Ports, south to north                 Pins   y of the first and last
+====================================  =====  ========================
+``scan_en``                           1      1.020 um
+``scan_in[0..16]``                    17     1.212 to 4.620 um
+``scan_out[0..16]``                   17     4.860 to 8.268 um
+``csr_req``                           1      8.508 um
+``csr_write``                         1      8.700 um
+``csr_addr[0..15]``                   16     8.940 to 12.156 um
+``csr_wdata[0..31]``                  32     12.348 to 19.020 um
+``reg_clk``                           1      19.212 um
+``reg_rst_n``                         1      19.452 um
+``csr_ack``                           1      19.644 um
+``csr_rdata[0..31]``                  32     19.836 to 26.508 um
+====================================  =====  ========================
+
+3 Clocks
+========
+
+3.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous, and every crossing between them inside the
+engine passes a synchronizer or a request and acknowledge handshake. The chip
+needs no timing relation between them. Their periods are listed in the
+following table.
+
+=============  ============  ============  ======================================
+Clock          ``func``      ``shift``     Timed ports
+=============  ============  ============  ======================================
+``core_clk``   1.25 ns       10 ns         job and result streams, scan chains
+                                           0 to 15
+``reg_clk``    10 ns         10 ns         register port, scan chain 16
+=============  ============  ============  ======================================
+
+Both clocks must run while either reset is low (section 4).
+
+3.2 Insertion delay
+-------------------
+
+The insertion of a register is the arrival of the rising clock edge at its
+clock pin, measured from the clock port, taken midway between the early and
+the late arrival. The port registers are those that the data inputs of the
+streams and the register port reach, and those that start a path to their
+outputs. The scan ports' registers are counted apart. ``scan_en`` reaches
+every scan flop and the resets end at their synchronizers, so neither marks
+a port register.
+
+The figures are measured by ``make clock-insertion`` on the top of run 012
+and the lane of run 010, with the lanes flat, the parasitics of each level's
+sign-off run, the clock ports driven by ``BUFx4`` as in the constraints, the
+5% early and late derates, and propagated clocks in ``func``. They are listed
+in the following table, in ps. Min, mean, max and spread are of the midway
+figures, early and late are means.
+
+=============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
+Clock          Corner  Registers       Count   Min    Mean   Max    Spread  Early  Late
+=============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
+``core_clk``   SS      port            389     394.8  401.8  408.2  13.3    372.6  431.0
+``core_clk``   SS      scan ports      32      396.0  429.5  476.2  80.2    398.7  460.3
+``core_clk``   SS      top             4,235   394.8  419.5  472.7  77.9    388.8  450.3
+``core_clk``   SS      all             65,243  394.8  459.6  500.4  105.5   425.6  493.5
+``core_clk``   FF      port            389     225.8  234.4  243.2  17.4    218.6  250.2
+``core_clk``   FF      scan ports      32      228.4  262.0  313.5  85.2    244.5  279.5
+``core_clk``   FF      top             4,235   225.8  253.0  308.2  82.4    235.7  270.2
+``core_clk``   FF      all             65,243  225.8  286.3  323.8  98.0    266.7  306.0
+``reg_clk``    SS      port            51      111.8  112.1  112.3  0.5     103.6  120.7
+``reg_clk``    SS      scan ports      2       108.5  110.2  111.9  3.4     102.2  118.2
+``reg_clk``    SS      all             89      108.5  112.2  112.8  4.3     103.7  120.7
+``reg_clk``    FF      port            51      69.0   69.5   70.0   1.0     64.5   74.5
+``reg_clk``    FF      scan ports      2       67.5   68.3   69.1   1.6     63.6   73.0
+``reg_clk``    FF      all             89      67.5   69.8   70.9   3.4     64.8   74.8
+=============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
+
+The ``top`` rows count the top's own registers and the ``all`` rows add the
+lanes' registers. Every ``reg_clk`` register is in the top. The chip's tree
+should take each clock pin as a sink whose own insertion is the port mean of
+its corner, so that the chip's registers on the streams and the register
+port are balanced against the engine's port registers.
+
+The port budgets of section 5 are placed at the mean arrival of the top's
+own registers, which sign-off takes as its reference. In the sign-off run of
+run 012 that reference is 419.5 ps at SS and 253.0 ps at FF for
+``core_clk``, and 112.2 ps at SS and 69.8 ps at FF for ``reg_clk``, the
+means of the ``top`` and ``all`` rows above. The port registers' mean lies below it, as the
+table shows.
+
+4 Resets
+========
+
+Both resets are asynchronous at their pins and are synchronized by two
+stages in their own domain. A domain is in reset from the first edge of its
+clock at which the synchronized reset is low. The chip drives each reset
+without a timing relation to either clock, but both clocks must run during
+it. The minimum lengths, as the Magdalena-MCE Interface, section 4, specifies
+them, are listed in the following table.
+
+===============  ==========================================  ================================
+Reset            Minimum low time                            First access after it
+===============  ==========================================  ================================
+``core_rst_n``   40 ``core_clk`` cycles and 4 ``reg_clk``    a job beat with index 0, and a
+                 cycles                                      register write only once
+                                                             ``STATUS`` bit 16 reads 0
+``reg_rst_n``    8 ``reg_clk`` cycles                        any request, served normally
+===============  ==========================================  ================================
+
+A core reset alone drops ``job_ready`` and ``result_valid``, discards the held
+descriptor, the running job and its result, and returns every core-side
+register to its reset value. The register port keeps working during it.
+``ID`` reads its value, ``STATUS`` reads 0x00010000, other reads return zero
+and writes are dropped, from up to 3 ``core_clk`` and 3 ``reg_clk`` cycles
+after the reset begins until as long after it ends. The job sequencer then
+drops beats until one with index 0 arrives.
+
+A register reset alone holds ``csr_ack`` low and ignores requests, and a
+request still held when it ends is served. The core side is not affected.
+An access that was under way on the core side completes without an
+acknowledge, so the host cannot tell whether its write took effect and
+should read the register back. With both resets low, both of these apply,
+and the resets may end in either order.
+
+5 Port Timing
+=============
+
+5.1 Budgets
+-----------
+
+The budgets are the specification's and are set in the top's constraints
+and in its sign-off limits. An input delay is the part of the period that the
+chip takes before a port, counted from the reference of section 3.2, and an
+output delay the part it takes after one. A minimum of 0 means that an
+input may change right at the reference edge and that the chip's capture of
+an output needs no hold time beyond it. The budgets are listed in the
+following table.
+
+========================================  ======  =================  =================
+Ports                                     Mode    Input delay        Output delay
+========================================  ======  =================  =================
+``job_*``, ``result_*``                   func    0 to 560 ps        0 to 500 ps
+``csr_*``                                 func    0 to 5 ns          0 to 5 ns
+``scan_en``, ``scan_in``, ``scan_out``    func    0 to 560 ps        0 to 500 ps
+every port                                shift   0 to 4 ns          0 to 4 ns
+========================================  ======  =================  =================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads
+10 fF. ``scan_in[0..15]`` and ``scan_out[0..15]`` are timed on ``core_clk``,
+``scan_in[16]`` and ``scan_out[16]`` on ``reg_clk``, and ``scan_en`` on both.
+Both resets are bounded to one core period from the pin to the first
+synchronizer stage, with no hold check. The setup uncertainty is 35 ps on
+``core_clk`` and 300 ps on ``reg_clk``, and the hold uncertainty 8 ps on both.
+
+``result_ready`` drives the load enable of the result output stage without
+a register, so its path ends at the output registers in the same cycle. All
+other stream inputs and every stream output are registered at the boundary.
+
+5.2 Timing views
+----------------
+
+The timing views model the engine as a block with its clock tree inside.
+Each view is written at one corner in a session of its own, from the final
+database, its parasitics and the top's constraints with the driving cells
+left out. A driving cell on the clock port would otherwise be counted into
+every arc, where the chip's own driver belongs. An input is modelled by setup
+and hold arcs to its clock pin, and an output by a clock-to-output arc from
+it, each including the insertion of section 3.2. The lane's views carry the
+insertion of its clock pin as minimum and maximum clock-tree-path arcs,
+which a chip tree builder can balance against. All corners share one
+extraction, since the kit's extraction rules hold a single RC corner.
+
+5.3 Register port
+-----------------
+
+The register port takes one request at a time on ``reg_clk``, as the
+Magdalena-MCE Interface, section 3, specifies. The host raises ``csr_req``
+with ``csr_write``, ``csr_addr`` and ``csr_wdata`` and holds all four until
+``csr_ack`` is high. ``csr_ack`` is high for exactly one cycle, with the read
+data on ``csr_rdata`` in that cycle. The host then holds ``csr_req`` low for
+at least one cycle before the next request. Every access completes within 32
+``reg_clk`` cycles. Every register but ``ID`` is held on the core side, and
+the request crosses to it through the engine's own synchronizers, so the chip
+adds no synchronizer of its own.
+
+6 Scan
+======
+
+The engine has 17 scan chains, stitched in the layout. In ``shift``
+``scan_en`` is held at 1 and both clocks run at 100 MHz. ``scan_en`` enables
+the scan input of every scan flop and the test enable of every clock gate, so
+every chain shifts through the gated clocks. Chain 2k + j (k = 0 to 7, j = 0
+or 1) runs from ``scan_in[2k + j]`` through its share of the top's
+``core_clk`` flops and then lane k's chains 2j and 2j + 1 to
+``scan_out[2k + j]``. Chain 16 holds the 89 ``reg_clk`` flops. The scan flop
+(``SDFH``) has only an inverting output, so every stage inverts the shifted
+data. The chains are listed in the following table, as the shift simulation
+of the final netlists of run 012 and run 010 counted them.
+
+===================================  ==============  ======  ===========
+Chains                               Clock           Cells   Output
+===================================  ==============  ======  ===========
+0, 4, 6, 9, 10                       ``core_clk``    4,075   inverted
+1, 2, 3, 5, 7, 8, 11 to 15           ``core_clk``    4,076   true
+16                                   ``reg_clk``     89      inverted
+Lane chains 0 and 2, in every lane   ``core_clk``    1,905   inverted
+Lane chains 1 and 3, in every lane   ``core_clk``    1,906   true
+===================================  ==============  ======  ===========
+
+Each synchronizer's first stage stands directly ahead of its own second
+stage, so no chain ends on a first stage.
+
+7 Power
+=======
+
+The supplies are VDD and VSS, with no other domain. The bump array is 15 x 15
+on a square grid of 28.3 um, centred on the die, and VDD and VSS alternate,
+so each rail repeats every 40 um along the diagonals. The bump in column 0,
+row 0 is VDD, at (20.573, 19.250) um. Each bump is a pin of 1.6 x 16 um on
+the nearest M9 strap of its rail, so its x follows that strap. The M9 straps
+are vertical, 1.6 um wide, and alternate VDD and VSS every 2.7 um. Below them
+each rail's horizontal M8 strap is four straps of 0.48 um at a pitch of
+0.6 um, alternating with the other rail's every 2.7 um. Via stacks join M8
+to the M5 straps of the lanes and of the top's rows.
+
+The 3% static drop of each rail is shared, 2% in the top grid and 1% inside
+each lane, with ideal supplies at the bump pins. The chip must hold every
+bump within its own share of the supply budget. The current is derived from
+the workload's power at TT, at 0.7 V. The power and drop figures are listed
+in the following table.
+
+==========================================  ==============================  =========
+Item                                        Value                           Run
+==========================================  ==============================  =========
+Bump pins on M9                             113 VDD, 112 VSS                012
+Power of the engine, workload, TT           233.5 mW                        012
+Power of one lane, workload, TT             29.0 mW                         010
+Current for each rail                       333.5 mA                        012
+Current for each bump                       2.95 mA VDD, 2.98 mA VSS        012
+Static drop, top, VDD                       1.76%, 12.3 mV at ``u_lane4``   012
+Static drop, top, VSS                       1.20%, 8.43 mV at ``u_lane3``   012
+Static drop, lane, VDD and VSS              0.34%, 2.35 mV                  010
+SRAM power in the drop analysis             1.8 mW each, 32 SRAMs           assumed
+==========================================  ==============================  =========
+
+The engine's power is almost all the lanes'. The top counts each lane with
+the power of the lane's own sign-off run.
+
+8 Hand-off Views
+================
+
+The views are made by ``make views`` from the final layouts, one folder for
+each level (``build/views/mce_lane`` and ``build/views/mce_top``). They are
+listed in the following table.
+
+=========================  ======================  ==========================================
+View                       Corners or modes        Content
+=========================  ======================  ==========================================
+Layout (GDS)               -                       the final layout, the top with the lanes'
+                                                   layout in it
+Abstract (LEF)             -                       outline, pins, supply pins and blockages
+Timing (Liberty)           SS, TT, FF              the block model of section 5.2
+Netlist (Verilog)          -                       the final netlist, scan flops included
+Parasitics (SPEF)          SS, TT, FF              extracted wires of the final layout
+Constraints (SDC)          ``func``, ``shift``     the level's constraints for the mode, with
+                                                   no file sourced
+Cell audit                 -                       removed cells and SLVT share of the final
+                                                   layout
+Library list               -                       the restricted library and the cells
+                                                   removed from it
+=========================  ======================  ==========================================
+
+9 Not Run or Estimated
+======================
+
+The following checks were not run in full, and the following figures rest on
+estimates.
+
+* The DRC of sign-off ran on a sample of windows, 388 of the top's 1,936 and
+  44 of the lane's 220. Markers in rules that the kit's stock blocks break
+  too are not judged (565,648 at the top, 14,400 in the lane). The SRAM is a
+  black box in the lane's DRC, taken as its LEF pins.
+* The SRAM has a typical timing view only, derated by 10% at every corner.
+  Every timing figure through its pins, at SS and FF, is an estimate.
+* The SRAM's power in the drop analysis is the assumed 1.8 mW of section 7,
+  so the power and drop figures are estimates.
+* The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out. The drop is static, with no dynamic analysis.
+* The flat view of section 3.2 reads the lane's sign-off parasitics, in which
+  some nets have several entries that the timer adds together.
+* One row of the sign-off configuration's pending list is open. The cycle
+  model's quadratic step takes 83 cycles from state read to write-back
+  uncontended (85 in the RTL), against the plan's budget of 80. The bench
+  measures 671 path steps per 1,000 cycles against the goal of 666, which
+  sign-off passes.
+
+10 Sources of the Figures
+=========================
+
+The measured figures come from the scripts and reports listed in the
+following table. After a rebuild, each is renewed by its target, and the
+run in the tables changes with it.
+
+========================  ===========================================  ===============================
+Figures                   Source                                       Renewed by
+========================  ===========================================  ===============================
+Pins (2.2, 2.3)           final DEF of the top                         frozen, checked by sign-off
+Insertion (3.2)           ``build/integration/clock_insertion.txt``     ``make clock-insertion``
+Reference (3.2)           ``build/signoff/mce_top/report.json``         whole sign-off run of the top
+Scan chains (6)           ``build/scan-final-top.log``                  ``make scan-final``
+Power and drop (7)        ``build/signoff/mce_top/report.json``,        whole sign-off runs
+                          ``build/signoff/mce_lane/report.json``,
+                          ``runs/signoff.csv``
+DRC sample (9)            notes of the same reports                    whole sign-off runs
+========================  ===========================================  ===============================
+
+``make clock-insertion`` reads the final top from ``TOP_FINAL_RESULTS`` and
+the final lane from ``LANE_FINAL_RESULTS``, with the parasitics of the
+sign-off runs in ``build/signoff``. It stops when a file is missing, when a
+sign-off run did not judge the same final DEF, or when a group of registers
+is empty.
