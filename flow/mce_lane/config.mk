@@ -62,6 +62,9 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
 
+# Wire and via values fitted to the sign-off extraction, for every estimate
+export LAYER_PARASITICS_FILE = $(MCE_ROOT)/flow/mce_lane/rc.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -46,6 +46,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/mce_lane_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/mce_lane_fast.lib
 
+# Wire and via values fitted to the sign-off extraction, for every estimate
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/rc.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -102,10 +105,15 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 # Wide spacing is kept to the upper half of each tree. On every level it
 # took double tracks on M4 and M6 in the strip and the central channel, where
 # the lane pins and the reduction already crowd them, and raised the global
-# route overflow by a fifth.
+# route overflow by a fifth. The skew bound is set in tools/, as for the lane.
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                  -max_skew 40 -apply_ndr half
+                  $(PNR_CTS_ARGS) -apply_ndr half
+
+# Hold repair mends only the ends under its margin. Without PNR_HOLD_ARGS it
+# also pads ends that already meet it, which took about 2,000 of the hold
+# buffers on global routes and 929 of the 932 of the first routed round.
+export HOLD_REPAIR_ARGS = $(PNR_HOLD_ARGS)
 
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
@@ -116,6 +124,7 @@ export HOLD_SLACK_MARGIN  = 15
 
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt_repair.tcl
+export GRT_SLEW_MARGIN         = 40
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill

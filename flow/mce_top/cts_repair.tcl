@@ -20,7 +20,7 @@ repair_timing_helper -setup
 # may use the RVT and LVT hold cells.
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $hold_cells
 
 detailed_placement

@@ -50,7 +50,7 @@ if {[worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN)} {
 
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $hold_cells
 
 # Nets over the slew limit, by the name of each one's net

@@ -8,12 +8,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design_helper
+
+# Sign-off extracts a long straight wire as one resistor with its coupling
+# behind it, and read slew up to 190 ps above this estimate on 300 um nets,
+# so slew is repaired here with a margin of its own
+repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing_helper -setup
 
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $hold_cells
 
 detailed_placement

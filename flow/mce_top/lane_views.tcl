@@ -10,7 +10,7 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(LANE_ODB)
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] ../mce_lane/rc.tcl]
 
 set stage [file rootname [file tail $::env(LANE_ODB)]]
 

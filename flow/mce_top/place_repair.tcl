@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] place_timing.tcl]
+
+# The flow's detailed placement loads the platform's wire values again
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # New buffers over a lane are legalised into the strip or the central

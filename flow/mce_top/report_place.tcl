@@ -11,7 +11,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(DESIGN_ODB)
 read_sdc $::env(DESIGN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

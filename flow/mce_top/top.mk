@@ -29,7 +29,7 @@ define lane_view
 endef
 
 $(LANE_VIEWS)/views.key: $(LANE_VIEW_ODB) FORCE | lib
-	$(call content_key,$(LANE_VIEW_ODB) $(LANE_SDC) flow/mce_top/lane_views.tcl $(LIB)/manifest.txt,$(LANE_VIEW_ODB))
+	$(call content_key,$(LANE_VIEW_ODB) $(LANE_SDC) flow/mce_top/lane_views.tcl flow/mce_lane/rc.tcl $(LIB)/manifest.txt,$(LANE_VIEW_ODB))
 
 # One session for each corner: with several loaded, every view would take the
 # slow corner's clock-to-output. The driving cells are left out of the SDC,
