@@ -194,6 +194,58 @@ package mce_tb_pkg;
     return mce_model_pkg::model_job(beats[0], beats[1], beats[2], beats[3], mask);
   endfunction
 
+  // Lanes that receive a start: enabled and given at least one path
+  function automatic logic [7:0] started_lanes(input descriptor_t beats, input logic [7:0] mask);
+    /*verilator no_inline_task*/
+    logic [7:0] started;
+    int rank;
+    started = '0;
+    if (reject_flags(beats, mask)[FLAG_REJECTED]) begin
+      return started;
+    end
+    rank = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (mask[lane]) begin
+        started[lane] = rank < int'(beats[0][29:16]);
+        rank++;
+      end
+    end
+    return started;
+  endfunction
+
+  // Lanes whose lane_error is left high by the job. A result with no
+  // saturation, martingale or invalid flag has no lane that raised one, so
+  // the lanes are only modelled one by one for flagged results.
+  function automatic logic [7:0] error_lanes(input descriptor_t beats, input logic [7:0] mask,
+                                             input result_t expected);
+    /*verilator no_inline_task*/
+    mce_model_pkg::header_t header;
+    result_t     lane_beats;
+    logic [7:0]  started;
+    logic [7:0]  raised;
+    int unsigned count;
+    int unsigned rank;
+    started = started_lanes(beats, mask);
+    raised  = '0;
+    if (started == 8'd0 || (expected[0][47:32] & 16'h01E0) == 16'd0) begin
+      return raised;
+    end
+    header = mce_model_pkg::decode_header(beats[0]);
+    rank   = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (started[lane]) begin
+        count = mce_model_pkg::lane_path_count(int'(header.paths), rank,
+                                               32'(count_lanes(mask)));
+        lane_beats = mce_model_pkg::model_lane(
+                       header, mce_model_pkg::gather_coefficients(beats[1], beats[2], beats[3]),
+                       mce_model_pkg::lane_seeds(header.seed, lane), count);
+        raised[lane] = (lane_beats[1][82:80] != 3'd0) || (lane_beats[1][74:64] != 11'd0);
+      end
+      rank += int'(mask[lane]);
+    end
+    return raised;
+  endfunction
+
   function automatic result_t rejected_result(input descriptor_t beats,
                                               input logic [15:0] flags);
     /*verilator no_inline_task*/

@@ -267,6 +267,8 @@ module mce_top_tb;
     descriptor_t beats;
     logic [7:0]  mask;
     result_t     expected;
+    logic [7:0]  started;
+    logic [7:0]  raised;
   } pending_job_t;
 
   pending_job_t pending [$];
@@ -278,6 +280,7 @@ module mce_top_tb;
   // Engine state that the registers should show
   logic [7:0]   lane_enable_model = 8'hFF;
   logic [4:0]   error_model       = '0;
+  logic [7:0]   lane_error_model  = '0;
   int           jobs_model        = 0;
   longint       steps_model       = 0;
   int           jobs_checked      = 0;
@@ -313,6 +316,8 @@ module mce_top_tb;
         job.beats    = assembling;
         job.mask     = lane_enable_model;
         job.expected = expect_job(assembling, lane_enable_model);
+        job.started  = started_lanes(assembling, lane_enable_model);
+        job.raised   = error_lanes(assembling, lane_enable_model, job.expected);
         pending.push_back(job);
       end
     end else begin
@@ -350,6 +355,7 @@ module mce_top_tb;
     error_model[ERROR_MARTINGALE] |= flags[FLAG_MARTINGALE];
     error_model[ERROR_INVALID]    |= flags[FLAG_INVALID];
     error_model[ERROR_SATURATED]  |= flags[FLAG_SUM_SAT] | flags[FLAG_SQUARES_SAT];
+    lane_error_model = (lane_error_model & ~job.started) | job.raised;
     results_by_tag[int'(result[0][15:0])] = result;
     result_cycles.push_back(core_cycle);
   endfunction
@@ -360,6 +366,7 @@ module mce_top_tb;
       have_first        = 1'b0;
       expected_index    = 0;
       error_model       = '0;
+      lane_error_model  = '0;
       jobs_model        = 0;
       steps_model       = 0;
       lane_enable_model = 8'hFF;
@@ -644,7 +651,7 @@ module mce_top_tb;
     logic [31:0] high;
     longint      cycles;
     csr_expect(ADDR_LANE_ENABLE, {24'd0, lane_enable_model}, what);
-    csr_expect(ADDR_STATUS, 32'd0, what);
+    csr_expect(ADDR_STATUS, {lane_error_model, 24'd0}, what);
     csr_expect(ADDR_ERROR, {27'd0, error_model}, what);
     csr_expect(ADDR_JOBS, 32'(jobs_model), what);
     csr_expect(ADDR_STEPS_LO, steps_model[31:0], what);
@@ -1182,6 +1189,63 @@ module mce_top_tb;
       report_error($sformatf("y0 = 100 job should count 8 invalid paths: %s", describe_result(result)));
     end
     check_registers_idle("end of branch test");
+    test_lane_errors();
+  endtask
+
+  // Lane error bits of STATUS across jobs that start some lanes, none or all
+  task automatic test_lane_errors();
+    job_spec_t   spec;
+    logic [31:0] value;
+    logic [7:0]  errors_before;
+    logic [7:0]  errors;
+    logic [7:0]  busy;
+    int          cleared_seen;
+
+    // A rejected job starts no lane
+    set_lane_enable(8'hFF);
+    send_job(with_header(build_descriptor(standard_job(new_tag(), 8, 1)), -1, -1, 2));
+    wait_idle(20000);
+    csr_expect(ADDR_STATUS, {lane_error_model, 24'd0}, "STATUS after a rejected job");
+
+    // Under seed 4, v0 < 0 leaves a NaN payoff on lanes 0, 1, 2, 5 and 7
+    spec = standard_job(new_tag(), 8, 1);
+    spec.v0   = -0.04;
+    spec.seed = 64'd4;
+    run_job(spec);
+    wait_idle(20000);
+    if (lane_error_model == 8'h00 || lane_error_model == 8'hFF) begin
+      report_error($sformatf("lane errors %02h do not differ between lanes", lane_error_model));
+    end
+    csr_expect(ADDR_STATUS, {lane_error_model, 24'd0}, "STATUS after invalid paths on some lanes");
+
+    // A clean job on lanes 0 to 3 clears their bits at its start and leaves
+    // the other lanes' bits alone
+    set_lane_enable(8'h0F);
+    errors_before = lane_error_model;
+    run_job(standard_job(new_tag(), 64, 4));
+    cleared_seen = 0;
+    while (pending.size() > 0 || beat_queue.size() > 0) begin
+      csr_read(ADDR_STATUS, value);
+      errors = value[31:24];
+      busy   = value[15:8];
+      if ((errors & ~errors_before) != 8'd0 || (errors & busy) != 8'd0) begin
+        report_error($sformatf("STATUS %08h during a clean job, lane errors %02h before it",
+                               value, errors_before));
+      end
+      if ((errors_before & busy & 8'h0F) != 8'd0) begin
+        cleared_seen++;
+      end
+    end
+    wait_idle(20000);
+    if (cleared_seen == 0) begin
+      report_error("no STATUS read fell while a lane with an error bit was busy");
+    end
+    csr_expect(ADDR_STATUS, {lane_error_model, 24'd0}, "STATUS after a clean job on lanes 0 to 3");
+
+    // A core reset clears the lanes
+    pulse_core_reset(40);
+    wait_reg(4);
+    csr_expect(ADDR_STATUS, 32'd0, "STATUS after a core reset");
   endtask
 
   // --------------------------------------------------------------------------

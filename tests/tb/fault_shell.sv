@@ -37,6 +37,9 @@ module mce_top (
   localparam int NO_LAST       = 8;
   localparam int REJECT_TAG    = 9;
   localparam int RESET_STATUS  = 10;
+  localparam int ERROR_LOST    = 11;
+  localparam int ERROR_ORDER   = 12;
+  localparam int ERROR_STICKY  = 13;
 
   int fault = 0;
 
@@ -78,8 +81,10 @@ module mce_top (
   // Fault state
   // ==========================================================================
 
-  int   waiting_cycles = 0;
-  logic ack_delayed    = 1'b0;
+  int         waiting_cycles = 0;
+  logic       ack_delayed    = 1'b0;
+  logic [7:0] errors_seen    = '0;
+  wire        status_read    = csr_addr[15:2] == 14'd2;
 
   always @(posedge core_clk) begin
     waiting_cycles <= (real_result_valid && !result_ready) ? waiting_cycles + 1 : 0;
@@ -87,6 +92,15 @@ module mce_top (
 
   always @(posedge reg_clk) begin
     ack_delayed <= real_csr_ack;
+  end
+
+  // Lane error bits that a STATUS read has shown since the last core reset
+  always @(posedge reg_clk) begin
+    if (!core_rst_n) begin
+      errors_seen <= '0;
+    end else if (real_csr_ack && status_read) begin
+      errors_seen <= errors_seen | real_csr_rdata[31:24];
+    end
   end
 
   // ==========================================================================
@@ -111,6 +125,9 @@ module mce_top (
       NO_LAST:       result_last = 1'b0;
       REJECT_TAG:    result_data[0] = real_result_data[0] ^ (!real_result_last && real_result_data[32]);
       RESET_STATUS:  csr_rdata = (real_csr_rdata == 32'h00010000) ? 32'd0 : real_csr_rdata;
+      ERROR_LOST:    if (status_read) csr_rdata[31:24] = 8'd0;
+      ERROR_ORDER:   if (status_read) csr_rdata[31:24] = {<<{real_csr_rdata[31:24]}};
+      ERROR_STICKY:  if (status_read) csr_rdata[31:24] = real_csr_rdata[31:24] | errors_seen;
       default: ;
     endcase
   end

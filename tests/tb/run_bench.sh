@@ -46,6 +46,9 @@ fault_runs=(
   "+fault=8 +test=registers"
   "+fault=9 +test=rejects"
   "+fault=10 +test=core_reset +seed=4"
+  "+fault=11 +test=branches"
+  "+fault=12 +test=branches"
+  "+fault=13 +test=branches"
 )
 if [ "$faults" -eq 1 ]; then
   runs=("${fault_runs[@]}")
