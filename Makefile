@@ -17,10 +17,11 @@ all: place-lane
 # Content keys: a key file is rewritten only when the hash of its inputs
 # changes, so that an edit that leaves the content as it was redoes nothing.
 # The date line of an extracted SPEF is left out, since it differs at every
-# extraction of the same layout.
+# extraction of the same layout. A missing input fails the key, so each key
+# names its inputs as prerequisites too.
 define content_key
 	@mkdir -p $(dir $@)
-	@( sed '/^\*DATE /d' $(1) /dev/null; echo "$(2)" ) | sha256sum > $@.new
+	@{ sed '/^\*DATE /d' $(1) /dev/null && echo "$(2)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -66,7 +67,7 @@ $(LANE_NETLIST): $(LANE)/synth.key
 
 synth-lane: $(LANE_NETLIST)
 
-$(LANE)/place.key: FORCE | lib
+$(LANE)/place.key: $(LANE_NETLIST) FORCE | lib
 	$(call content_key,$(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/*.tcl flow/mce_lane/*) $(LIB)/manifest.txt,$(FLOW_DONT_USE))
 
 # The flow's own stages are called by their do- targets, which skip its

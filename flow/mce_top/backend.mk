@@ -49,7 +49,7 @@ $(TOP_ROUTE): $(TOP)/route.key
 	    > $(TOP)/layout/route.log 2>&1 || (tail -30 $(TOP)/layout/route.log; false)
 	@grep -h "Number of violations" $(TOP)/layout/route.log | tail -1
 
-$(TOP)/finish.key: $(TOP_ROUTE) FORCE
+$(TOP)/finish.key: $(TOP_ROUTE) $(LANE_FINAL_GDS) FORCE
 	$(call content_key,$(TOP)/route.key flow/mce_top/final_rc.tcl flow/mce_top/final_timing.tcl $(LANE_FINAL_GDS),)
 
 # The lanes' own GDS is merged in the last step

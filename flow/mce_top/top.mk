@@ -60,7 +60,7 @@ TOP_FLOW_FILES = $(filter-out %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estim
                    %/final_timing.tcl %/eco.tcl %/figures.tcl %/picture_routed.tcl,\
                    $(wildcard flow/*.tcl flow/mce_top/*))
 
-$(TOP)/place.key: FORCE | lib
+$(TOP)/place.key: $(TOP_NETLIST) $(LANE_VIEW_FILES) FORCE | lib
 	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(LIB)/manifest.txt $(LANE_VIEW_FILES),$(FLOW_DONT_USE))
 
 # $(call report_top,mode or nothing for the flow's,database,report,paths)
