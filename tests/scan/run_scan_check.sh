@@ -9,6 +9,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/scan
 threads=4
 python=${PYTHON:-python3}
+# The simulator is held to the first $threads cores that this run may use
+cores=$("$python" -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$threads")
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 lane_def=${SCAN_LANE_DEF:-$root/build/mce_lane/layout/mce_lane_placed.def}
@@ -111,7 +113,7 @@ shift_check() {
   local plusargs=()
   mapfile -t plusargs < "$work/plusargs.f"
   # shellcheck disable=SC2086
-  (cd "$work" && taskset -c 0-$((threads - 1)) timeout 1800 $simulate $sim_timescale \
+  (cd "$work" && taskset -c "$cores" timeout 1800 $simulate $sim_timescale \
      "${define[@]}" $sim_top scan_shift_tb "${netlists[@]}" "$work/cells.v" \
      "$root/tb/models/fakeram_256x64.sv" "$root/tests/scan/scan_shift_tb.sv" "${plusargs[@]}") \
     > "$work/simulation.log" 2>&1

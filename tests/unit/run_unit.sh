@@ -17,6 +17,7 @@ build=$root/build/unit-fp
 threads=4
 vectors=${UNIT_VECTORS:-200000}
 seed=${UNIT_SEED:-1}
+cores=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$threads")
 
 verilator_exe=${VERILATOR_EXE:-verilator}
 simulate=$(make -s --no-print-directory -f "$root/tools/tools.mk" \
@@ -96,9 +97,10 @@ run_bench() {
     echo "      Verilator build failed, see $work/verilator_build.log"
   fi
 
-  # The simulator is held to four cores, as every tool run of the team
+  # The simulator is held to the first four cores that this run may use, as
+  # every tool run of the team
   # shellcheck disable=SC2086
-  (cd "$work" && taskset -c 0-$((threads - 1)) $simulate --timescale 1ns/1ps \
+  (cd "$work" && taskset -c "$cores" $simulate --timescale 1ns/1ps \
      --top "$bench" "${files[@]}" "+vectors=$vectors" "+seed=$seed") \
     > "$work/simulator_run.log" 2>&1
   simulator_verdict=$(verdict "$work/simulator_run.log")

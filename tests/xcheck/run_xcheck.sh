@@ -9,6 +9,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/xcheck
 threads=4
 python=${PYTHON:-python3}
+# The simulator is held to the first $threads cores that this run may use
+cores=$("$python" -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$threads")
 
 lane_netlist=${XCHECK_LANE_NETLIST:-$root/build/mce_lane/synth/mce_lane.v}
 top_netlist=${XCHECK_TOP_NETLIST:-$root/build/mce_top/synth/mce_top.v}
@@ -114,7 +116,7 @@ run_level() {
   check_files "${files[@]}" || return
 
   # shellcheck disable=SC2086
-  (cd "$work" && taskset -c 0-$((threads - 1)) timeout 1800 $simulate $sim_timescale \
+  (cd "$work" && taskset -c "$cores" timeout 1800 $simulate $sim_timescale \
      $sim_top "xcheck_${level}_tb" "${files[@]}" "+vcd=$work/after_reset.vcd") \
     > "$work/simulation.log" 2>&1
   result=$(verdict "$work/simulation.log")
