@@ -117,6 +117,7 @@ include flow/mce_top/backend.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/integration.mk
+include flow/picture.mk
 
 # ----------------------------------------------------------------------------
 # Checks

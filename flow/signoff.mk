@@ -117,7 +117,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-lane
 	$(MAKE) --no-print-directory -k -j 2 signoff-lane-whole top-rounds
 	$(MAKE) --no-print-directory signoff-top-whole
-	$(MAKE) --no-print-directory signoff-own picture-lane picture-top-routed
+	$(MAKE) --no-print-directory signoff-own picture-lane picture-top-routed picture-floorplan
 	$(MAKE) --no-print-directory signoff-verdicts
 
 # Signed off only when both whole runs say PASS

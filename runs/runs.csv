@@ -19,3 +19,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 012,mce_top,eco,0.0131,0.000,0.0153,,0,3865,,round 1 on sign-off parasitics (50 buffers sized; 10 nets on wide M7); sign-off run 5 leaves 5 pins over
 012,mce_top,eco,0.0133,0.000,0.0153,,0,,,round 2 (1 sized; 1 wide); sign-off run 6 leaves 2 pins over
 012,mce_top,sign-off,0.0134,0.000,0.0153,,0,3869,29569,round 3 (2 sized; 1 wide); whole run SIGNOFF PASS; DRC and LVS pass; flat setup +42.0 ps; hold +10.1 ps
+013,both,correlation,,,,,,,,flow parasitics against sign-off extraction on the layouts of runs 010 and 012; fitted wire values per level; no layout built
+014,mce_top,global route,0.0465,0.000,-0.0016,,,3761,26527,from run 012's placement: fitted wire values, hold repair on missed ends only, 40% slew margin; 2495 hold buffers (4452 before)
