@@ -338,26 +338,39 @@ the power of the lane's own sign-off run.
 8 Hand-off Views
 ================
 
-The views are made by ``make views`` from the final layouts, one folder for
-each level (``build/views/mce_lane`` and ``build/views/mce_top``). They are
-listed in the following table.
+The views are written from the final layouts that ``make signoff`` leaves,
+by ``make views`` (or ``make views-mce_lane`` and ``make views-mce_top``),
+into one folder for each level (``build/views/mce_lane`` and
+``build/views/mce_top``). A view is written again only when the content of
+its inputs changes. They are listed in the following table, with LEVEL
+standing for ``mce_lane`` or ``mce_top``.
 
-=========================  ======================  ==========================================
-View                       Corners or modes        Content
-=========================  ======================  ==========================================
-Layout (GDS)               -                       the final layout, the top with the lanes'
-                                                   layout in it
-Abstract (LEF)             -                       outline, pins, supply pins and blockages
-Timing (Liberty)           SS, TT, FF              the block model of section 5.2
-Netlist (Verilog)          -                       the final netlist, scan flops included
-Parasitics (SPEF)          SS, TT, FF              extracted wires of the final layout
-Constraints (SDC)          ``func``, ``shift``     the level's constraints for the mode, with
-                                                   no file sourced
-Cell audit                 -                       removed cells and SLVT share of the final
-                                                   layout
-Library list               -                       the restricted library and the cells
-                                                   removed from it
-=========================  ======================  ==========================================
+=======================  ===================================  ==========================================
+View                     File                                 Content and source
+=======================  ===================================  ==========================================
+Layout                   LEVEL.gds                            the final GDS, the top's with the lanes'
+                                                              own GDS in it
+Abstract                 LEVEL.lef                            outline, signal pins, supply pins (the
+                                                              top's on M9 under the bumps) and
+                                                              blockages by layer
+Timing                   LEVEL_SS.lib, LEVEL_TT.lib,          the block model of section 5.2, one corner
+                         LEVEL_FF.lib                         a session; the lane's are the views the
+                                                              top was built and signed off with
+Netlist with scan        LEVEL.v                              the final netlist
+Parasitics               LEVEL_SS.spef, LEVEL_TT.spef,        one extraction of the final layout with
+                         LEVEL_FF.spef                        the via resistances of sign-off (ASAP7 has
+                                                              one RC set)
+Constraints              LEVEL_func.sdc, LEVEL_shift.sdc      written at SS from the final database with
+                                                              the port budgets against the built tree;
+                                                              no file is sourced
+Cell audit               LEVEL_cells.txt                      removed cells by group and SLVT share
+Restricted library       library_manifest.txt,                the library script's cell list and the
+                         library_removed.txt                  cells it removed
+=======================  ===================================  ==========================================
+
+The rule stops unless the top's GDS places ``mce_lane`` 8 times, drawn
+exactly as in the lane's final GDS, and unless the lane's timing views were
+written from the final lane database. None of these files is committed.
 
 9 Not Run or Estimated
 ======================
