@@ -118,6 +118,7 @@ include flow/signoff.mk
 include flow/views.mk
 include flow/integration.mk
 include flow/picture.mk
+include flow/correlation.mk
 
 # ----------------------------------------------------------------------------
 # Checks
