@@ -39,7 +39,7 @@ $(LANE)/whole.key: $(LANE_FINAL_GDS) FORCE
 
 # The stamp is written only when the run ends with PASS or OPEN
 $(LANE_WHOLE).done: $(LANE)/whole.key
-	@rm -f $@
+	@rm -f $@ && mkdir -p $(dir $@)
 	$(SIGNOFF) run signoff/mce_lane.toml -j $(LANE_WHOLE_JOBS) $(WHOLE_FLAGS) > $(LANE_WHOLE).log 2>&1 \
 	    || (tail -40 $(LANE_WHOLE).log; false)
 	@tail -1 $(LANE_WHOLE).log | tee $@
@@ -83,7 +83,7 @@ $(TOP)/whole.key: $(TOP_LAST_FINAL) $(LANE_WHOLE).done FORCE
 	$(call content_key,$(TOP)/$(TOP_ECO_LAST).key $(LANE)/whole.key $(LANE_VIEW_FILES) $(WHOLE_SOURCES),$(WHOLE_FLAGS))
 
 $(TOP_WHOLE).done: $(TOP)/whole.key
-	@rm -f $@
+	@rm -f $@ && mkdir -p $(dir $@)
 	$(SIGNOFF) run signoff/mce_top.toml -j $(TOP_WHOLE_JOBS) $(WHOLE_FLAGS) > $(TOP_WHOLE).log 2>&1 \
 	    || (tail -40 $(TOP_WHOLE).log; false)
 	@tail -1 $(TOP_WHOLE).log | tee $@
