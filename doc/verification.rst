@@ -57,8 +57,16 @@ The following checks are active in every run from the first reset on:
 * ``csr_ack`` is high for one cycle, only for a request, never in register
   reset, and within 32 ``reg_clk`` cycles;
 * at the end of each test the registers match the bench's own account of
-  lane mask, errors, jobs and path steps, and the cycle counter is non-zero
-  and no larger than the cycles since reset.
+  lane mask, errors, lane error bits, jobs and path steps, and the cycle
+  counter is non-zero and no larger than the cycles since reset.
+
+The bench keeps the lane error bits of ``STATUS`` as follows. A lane that
+takes part in a job (enabled, with at least one path) takes that job's bit
+when its result arrives, other lanes keep theirs, and a core reset clears
+all of them. A lane's bit is set when its reduction carries flag 80, 81 or
+82 or a non-zero invalid count. The model is run lane by lane for this only
+when the job's result carries flag 5, 6, 7 or 8, because otherwise no lane
+can have raised one.
 
 A run passes when its last line is ``BENCH PASS``. The first failed check
 prints ``BENCH FAIL`` and, in Verilator, ends the run. A watchdog ends a run
@@ -82,12 +90,13 @@ Run                                Cycles  Covers
                                            seven lanes (the accepted job takes branch E, so each lane's
                                            exponential count passes 512), mask 0, stray, partial, skipped and
                                            repeated beats, reserved descriptor bits
-``+test=branches``                  8,749  both QE branches, branch D by xi = 0, by theta = 0 and by a flushed
+``+test=branches``                 10,326  both QE branches, branch D by xi = 0, by theta = 0 and by a flushed
                                            m2, uncorrected drift on branch Q and, with slots refilled, on E,
                                            payoff sum and square saturation at the top and inside one lane,
                                            invalid paths, kappa = 0, the logarithm's series path, a deep
                                            inverse-normal draw, special operands of both units, fewer paths
-                                           than lanes, sparse and single-lane masks
+                                           than lanes, sparse and single-lane masks, the lane error bits of
+                                           ``STATUS`` (section 2.4)
 ``+test=index``                     7,370  an unnormalized index-level job whose sum of squares saturates in the
                                            reduction, and the same job normalized
 ``+test=backpressure +seed=3``      4,393  toggling, random (50 % and 90 %) and stopped result ready, gaps in the
@@ -123,25 +132,102 @@ Item                                  Result
 ====================================  ==========================================
 Verilator runs                        11 of 11 pass
 Simulator runs                        11 of 11 pass
-Core cycles, all runs                 75,483 (71,124 before this revision)
+Core cycles, all runs                 77,060 (75,483 before the lane error checks)
 ====================================  ==========================================
 
 The sign-off command's bench check (``signoff run signoff/mce_top.toml
---only lock,design,bench,mutants --out build/signoff-vfy-top``) passes 15 of
-15 items and measures 41.6 s for all runs, against 30.0 s for the bench of
-commit cec0f5c. Its budget is 40 s. The machine was shared during that run,
-and the runs left unchanged by this revision took 1.3 to 1.6 times their
-earlier time. Scaled by the cycle count, the bench of this revision needs
-about 31 s on the machine of the earlier measurement, so the budget holds,
-but it must be measured again on a quiet machine.
+--only design,bench,coverage,mutants --out build/h-bench/top``) passes 15
+of 15 items and measures 33.4 s of simulation for all runs, within its
+budget of 40 s. The lane's run of the same checks measures 34.1 s.
 
 ``bash tests/tb/run_bench.sh --faults`` runs the bench against
-``tests/tb/fault_shell.sv``, which breaks one port behaviour per run (a sum
-bit, a count bit, the martingale flag, a ``result_valid`` glitch, a long
-acknowledge, ``job_ready`` in reset, ``JOBS`` off by one, a missing
-``result_last``, the tag of a rejected job, ``STATUS`` in reset). Each of the
-ten runs must fail, and with this revision's bench all ten fail in
-Verilator and in the simulator (20 passed, 0 failed).
+``tests/tb/fault_shell.sv``, which breaks one port behaviour per run. The
+faults are listed in the following table. Every run must fail, and all 13
+fail in Verilator and in the simulator (26 passed, 0 failed).
+
+=====  ==============================================  ========================
+Fault  Behaviour broken                                Run
+=====  ==============================================  ========================
+1      a payoff sum bit                                ``registers``
+2      a quadratic count bit                           ``registers``
+3      the martingale flag                             ``branches``
+4      a ``result_valid`` glitch under back-pressure   ``backpressure``
+5      ``csr_ack`` held for two cycles                 ``registers``
+6      ``job_ready`` high in core reset                ``core_reset``
+7      ``JOBS`` off by one                             ``registers``
+8      ``result_last`` never set                       ``registers``
+9      the tag of a rejected job                       ``rejects``
+10     ``STATUS`` in core reset read as zero           ``core_reset``
+11     lane error bits of ``STATUS`` read as zero      ``branches``
+12     lane error bits in reverse lane order           ``branches``
+13     lane error bits not cleared at a lane's start   ``branches``
+=====  ==============================================  ========================
+
+2.4 Lane Error Bits
+-------------------
+
+Bits 31 to 24 of ``STATUS`` are checked at the end of every test against
+the bench's account (section 2.1), so they must be zero after reset and
+after clean jobs. The ``branches`` run leaves lane 5 set by its
+single-lane job, with the other lanes cleared by later clean jobs, and then
+runs the sequence listed in the following table.
+
+====  ====================================================  ===================
+Step  Job                                                   Bits after it
+====  ====================================================  ===================
+1     rejected job (kind 2), no lane starts                 0x20, unchanged
+2     v0 < 0 on 8 paths under seed 4, NaN payoffs on        0xA7
+      lanes 0, 1, 2, 5 and 7
+3     clean job on lanes 0 to 3 (mask 0x0F)                 0xA0
+4     core reset                                            0x00
+====  ====================================================  ===================
+
+During step 3, ``STATUS`` is read until the result arrives. No read may
+show a bit that was not set before the job, or the bit of a lane whose busy
+bit is set in the same read, and at least one read must fall while a lane
+that had its bit set is busy. This shows that a bit is cleared at the
+lane's start and not when its result is formed.
+
+2.5 Long Jobs
+-------------
+
+The rate goal is judged by the ``workload`` run, whose jobs have 4 steps.
+A bench outside the sign-off runs (``tests/long/long_tb.sv``, started by
+``bash tests/long/run_long.sh``) measures the steady rate of long jobs. It
+drives the top with the engine bench's stimulus package and model, and
+probes each lane's sequencer for the cycle in which a step starts and the
+cycle in which its write-back register is loaded. It runs one job of 8 paths
+and 3 steps, one path a lane, for the uncontended latency, and then two
+back-to-back jobs of 8,192 paths (1,024 a lane) and 50 steps with the
+standard parameters on all eight lanes. The steady rate counts the
+write-backs of each job between its first and last eighth, so that path
+start-up, the payoff steps and the drain are left out. Latency is taken
+over steps that read their state.
+
+The run took 1,185,396 core cycles and 26 s on two CPUs (RTL of commit
+c32bce2). Both results matched the model, every lane wrote back 102,400
+steps, and 96.2% of the steps took the quadratic branch. The figures are
+listed in the following table beside those of the sequencer's cycle model
+(Magdalena-MCE Specification, sections 3.6 and 6).
+
+==========================================  ==========  ==============
+Figure                                      Long run    Cycle model
+==========================================  ==========  ==============
+Path steps per 1,000 cycles, steady         694.6       698
+Path steps per 1,000 cycles, whole job      691.8       -
+Loaded latency, steady, mean and max        91.1, 109   91 (median)
+Loaded latency, whole job, mean and max     91.5, 122   -
+Uncontended latency                         85          83
+==========================================  ==========  ==============
+
+A second seed gave the same steady rate, and one job of 4,096 paths and 32
+steps gave 694.5. Jobs of 4,096 paths and 8 steps ran at 679.7 over the
+whole job, because start-up and drain weigh more in short jobs, which is
+also why the 4-step jobs of ``workload`` give 671. The script fails when the
+run does not finish in ``LONG_TIMEOUT`` seconds (1,200 by default), when the
+bench fails, or when a figure is missing or the counts differ from the job's
+shape. It was seen to fail with ``+drop_result=2``, which discards the
+second result, and with ``LONG_TIMEOUT=5``.
 
 3 Unit Benches
 ==============
@@ -210,38 +296,51 @@ cases with a broken chain must fail.
 -----------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic, and requires 85 % and 70 % of them to be caught. The top is checked
-with the engine testbench. The lane is checked through the engine testbench,
-with the mutant in every lane, and from commit 2735b24 also with the lane
-bench ``tests/unit/lane_tb.sv`` as an extra bench. The results before and
-after the tests of this revision are listed in the following table.
+logic, and requires 85 % and 70 % of them to be caught. Both levels are
+checked with the engine testbench alone, the lane with the mutant in every
+lane. The lane bench ``tests/unit/lane_tb.sv`` counted for the lane's
+mutants while the top left ``lane_error`` unread. It no longer does,
+because a release judges the lane by the engine testbench alone and that
+bench now reads ``lane_error`` through ``STATUS``. The results are listed
+in the following table.
 
-=====  =======  ====================  ====================  =======
-Level  Draw     Before                After                 Bar
-=====  =======  ====================  ====================  =======
-Top    all      27 of 30 (90 %)       27 of 30 (90 %)       85 %
-Top    control  16 of 20 (80 %)       17 of 20 (85 %)       70 %
-Lane   all      25 of 30 (83.3 %)     28 of 30 (93.3 %)     85 %
-Lane   control  17 of 20 (85 %)       19 of 20 (95 %)       70 %
-=====  =======  ====================  ====================  =======
+=====  =======  ========================  ========================  =======
+Level  Draw     Commit 2735b24            Commit 3624c08            Bar
+=====  =======  ========================  ========================  =======
+Top    all      27 of 30 (90 %)           27 of 30 (90 %)           85 %
+Top    control  17 of 20 (85 %)           17 of 20 (85 %)           70 %
+Lane   all      28 of 30 (93.3 %)         28 of 30 (93.3 %)         85 %
+Lane   control  19 of 20 (95 %)           19 of 20 (95 %)           70 %
+=====  =======  ========================  ========================  =======
 
-The "before" figures come from ``signoff run signoff/mce_top.toml --only
-mutants --out build/signoff-mutants-top`` and ``signoff run
-signoff/mce_lane.toml --only lock,design,bench,mutants --out
-build/signoff-func-lane`` on commit cec0f5c. The "after" figures come from
-``signoff run signoff/mce_top.toml --only lock,design,bench,mutants --out
-build/signoff-vfy-top`` and ``signoff run signoff/mce_lane.toml --only
-lock,design,bench,mutants --out build/signoff-vfy-lane`` on commit 2735b24
-with the bench of this revision. The engine testbench alone catches 28 of
-30 lane mutants and 18 of 20 in control logic, and the lane bench adds
-mutant 99. Each caught survivor was also run on the mutated design built
-with the final bench before the sign-off runs.
+The commit 2735b24 figures come from ``build/signoff-vfy-top`` and
+``build/signoff-vfy-lane``, where the lane bench was counted and caught the
+lane's mutant 99. The engine testbench alone then caught 28 of 30 lane
+mutants and 18 of 20 in control logic. The commit 3624c08 figures (RTL of
+commit c32bce2, engine testbench with the lane error checks) come from the
+following runs. The lane's run used a copy of ``signoff/mce_lane.toml``
+without the lane bench, which is what that configuration now holds.
+
+* ``signoff run signoff/mce_top.toml --only design,bench,coverage,mutants
+  --out build/h-bench/top``
+* ``signoff run signoff/mce_lane.toml --only design,bench,coverage,mutants
+  --out build/h-bench/lane-release``
+
+The draw of both levels is the same as at commit 2735b24. Lane mutant 99
+(reset value of ``lane_error`` set to 1) is now caught by the engine
+testbench, whose register check after run ``random +seed=1`` reads
+``STATUS`` as 0xFF000000 against 0x00000000.
+
+In the survivor tables, "No test" marks a mutant that no input sequence
+tells apart from the design, and "No short test" one that needs a count
+that no run within the bench's time budget reaches.
 
 6.2 Survivors of the top
 ------------------------
 
 The survivors of the top are listed in the following table with their
-answers.
+answers. Mutant 94 (square saturation flag of lane 5 never set), a survivor
+before commit 2735b24, is caught by the single-lane job of ``branches``.
 
 ======  ===============================  =========================================  =============================================
 Number  Place                            Change                                     Answer
@@ -261,9 +360,6 @@ Number  Place                            Change                                 
                                                                                     no unit produces a subnormal. The flushed-m2
                                                                                     job added to ``branches`` checks the decision
                                                                                     next to it.
-94      ``mce_payoff.sv:111``, lane 5    square saturation flag never set           Caught by ``branches``: two payoffs near
-                                                                                    60,000 on lane 5 alone overflow the lane's
-                                                                                    sum of squares by addition.
 95      ``mce_payoff.sv:139``, lane 4    bit 18 of the exponential count stuck      No short test. It needs 2^18 exponential
                                          at 0                                       steps in one lane, about 3 million cycles.
 99      ``mce_icdf.sv:74``, lane 1       valid term of the fill-pointer update      No test. The second-draw bit of stage 3 is
@@ -278,36 +374,22 @@ Number  Place                            Change                                 
 -------------------------
 
 The survivors of the lane are listed in the following table with their
-answers.
+answers. Mutants 2, 3, 28 and 96 are caught by ``branches`` and ``rejects``
+as at commit 2735b24.
 
 ======  ===============================  =========================================  =============================================
 Number  Place                            Change                                     Answer
 ======  ===============================  =========================================  =============================================
-2       ``mce_icdf_table.sv:15``         address bit 8 stuck at 0 for ``c0``        Caught by ``branches``: under seed 0x2131
-                                                                                    lane 0's first price draw reads the deep
-                                                                                    group.
-3       ``mce_seq_pkg.sv:317``           slot 4's drift flag read as corrected      Caught by ``branches``: a twenty-year job
-                                         by the ready logic of branch E             takes the uncorrected exponential drift on
-                                                                                    128 paths, and the extra pick it makes
-                                                                                    corrupts the next step in slot 4.
 9       ``mce_lane.sv:357``              reset of ``lane_busy`` lost                No test at the top. ``lane_busy`` then
                                                                                     differs only in the first cycle of a core
-                                                                                    reset, when the register block is already
-                                                                                    in reset and answers no access.
+                                                                                    reset, when the core side of the register
+                                                                                    block is already in reset and takes no
+                                                                                    access.
 18      ``mce_seq.sv:240``               decision code compare for m2 ignores       No test. The correction decision then also
                                          bit 1                                      rewrites the slot's m2-zero flag, but the
                                                                                     flag is read only by the branch decision,
                                                                                     which comes earlier, and it is cleared at
                                                                                     the next step's start.
-28      ``mce_func.sv:250``              bit 3 of the square of the distance        Caught by ``branches``: rho = -0.02 puts
-                                         from 1 inverted (logarithm near 1)         LOG(d) on the series path, and seed 5279
-                                                                                    gives one input whose rounding depends on
-                                                                                    that bit.
-96      ``mce_payoff.sv:143``            bit 8 of the exponential count stuck       Caught by ``rejects``: the 7,168-path job
-                                         at 0 in the increment                      takes about 1,024 exponential steps a lane.
-99      ``mce_lane.sv:357``              reset value of ``lane_error`` set to 1     No test at the top, which leaves
-                                                                                    ``lane_error`` unconnected. Caught by the
-                                                                                    lane bench, run ``+test=no_paths``.
 109     ``mce_seq.sv:297``               FMA pipe 1's write flag stuck at 1 in      No test. An idle pipe's operands are all
                                          the operand-word data                      zero, so the value it ORs into a word is +0.
 ======  ===============================  =========================================  =============================================
@@ -322,17 +404,21 @@ The sign-off command measures line and branch coverage of the RTL over all
 eleven runs, with each module's instances counted once, and requires 90 %
 of each. The figures are listed in the following table.
 
-========  ===========================  ===========================  =====
-Measure   Commit cec0f5c               With this revision's bench   Bar
-========  ===========================  ===========================  =====
-Lines     94.17 % (2,229 of 2,367)     95.10 % (2,251 of 2,367)     90 %
-Branches  90.25 % (1,204 of 1,334)     91.38 % (1,219 of 1,334)     90 %
-========  ===========================  ===========================  =====
+=====  ========  ===========================  ===========================  =====
+Level  Measure   Commit 2735b24               Commit 3624c08               Bar
+=====  ========  ===========================  ===========================  =====
+Top    Lines     95.10 % (2,251 of 2,367)     95.14 % (2,252 of 2,367)     90 %
+Top    Branches  91.38 % (1,219 of 1,334)     91.45 % (1,220 of 1,334)     90 %
+Lane   Lines     94.3 %                       94.34 % (1,884 of 1,997)     90 %
+Lane   Branches  90.4 %                       90.44 % (1,069 of 1,182)     90 %
+=====  ========  ===========================  ===========================  =====
 
-Both columns come from ``signoff run signoff/mce_top.toml --only coverage
---out build/signoff-cov-top``, the first on commit cec0f5c and the second on
-commit 2735b24 (the same RTL and engine testbench) with the bench of this
-revision. Ten points in constant functions are not counted.
+The commit 3624c08 figures come from the runs of section 6.1. The earlier
+top figures come from ``build/signoff-cov-top``, and the earlier lane
+figures are the engine testbench's share in ``build/signoff-cov-lane``.
+The lane's figures are those of the engine testbench alone, which binds
+at a release, and its branch figure is five branches above the bar. Ten points
+of the top and eight of the lane, in constant functions, are not counted.
 
 7.2 Points not reached
 ----------------------

@@ -64,18 +64,6 @@ stage  = "layout"
 reason = "flip-flops become scan cells after the floorplan and the chains are stitched after the first placement"
 
 # ----------------------------------------------------------------------------
-# Lane bench
-# ----------------------------------------------------------------------------
-
-# The engine bench reaches the lane only through the top, which leaves
-# lane_error unread, so the lane's own bench also counts for its mutants
-[[extra_bench]]
-top      = "lane_tb"
-files    = ["model/mce_table_pkg.sv", "model/mce_num_pkg.sv", "model/mce_model_pkg.sv",
-            "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tests/unit/lane_tb.sv"]
-plusargs = ["+test=basic", "+test=branches", "+test=few_paths", "+test=no_paths"]
-
-# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
