@@ -3,18 +3,18 @@ mce_lane,bench_cycles,5991
 mce_lane,bench_path_steps_per_kcycle,671
 mce_lane,bench_window_end_ns,6508
 mce_lane,bench_window_start_ns,1311
-mce_lane,cell_area_um2,8123.48
+mce_lane,cell_area_um2,8064.78
 mce_lane,core_area_um2,19413
 mce_lane,die_area_um2,19732.9
 mce_lane,excepted_endpoints,0
 mce_lane,exceptions,2
-mce_lane,hold_slack_ns,0.012144
+mce_lane,hold_slack_ns,0.01239
 mce_lane,period_ns,1.25
-mce_lane,power_mw,28.9724
-mce_lane,setup_slack_ns,0.056266
+mce_lane,power_mw,28.5476
+mce_lane,setup_slack_ns,0.030453
 mce_lane,synth_cells,50434
 mce_lane,timed_endpoints,31522
-mce_lane,wire_length_um,428464
+mce_lane,wire_length_um,408244
 mce_top,bench_cycles,5991
 mce_top,bench_path_steps_per_kcycle,671
 mce_top,bench_window_end_ns,6508
