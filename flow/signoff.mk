@@ -24,9 +24,11 @@ SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
 WHOLE_FLAGS      = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),--record) $(if $(filter 1 yes,$(SIGNOFF_RELEASE)),--release)
 
-# What a whole run reads beside the layouts
-WHOLE_SOURCES = $(sort $(shell git ls-files rtl tb tests model constraints signoff designs design.json \
-                  runs/signoff.csv 2>/dev/null))
+# What a whole run reads beside the layouts. A comparing run also reads its
+# level's rows of runs/signoff.csv; a recording run writes them, so they
+# stay out of its key.
+WHOLE_SOURCES = $(sort $(shell git ls-files rtl tb tests model constraints signoff designs design.json 2>/dev/null))
+whole_record  = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),,$(shell grep '^$(1),' runs/signoff.csv))
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -35,7 +37,7 @@ WHOLE_SOURCES = $(sort $(shell git ls-files rtl tb tests model constraints signo
 LANE_WHOLE := build/signoff/mce_lane
 
 $(LANE)/whole.key: $(LANE_FINAL_GDS) FORCE
-	$(call content_key,$(LANE)/eco.key $(WHOLE_SOURCES),$(WHOLE_FLAGS))
+	$(call content_key,$(LANE)/eco.key $(WHOLE_SOURCES),$(WHOLE_FLAGS) $(call whole_record,mce_lane))
 
 # The stamp is written only when the run ends with PASS or OPEN
 $(LANE_WHOLE).done: $(LANE)/whole.key
@@ -80,7 +82,7 @@ top-rounds: $(TOP_LAST_FINAL) $(TOP)/layout/$(TOP_ECO_LAST)_6_final.figures
 # The whole run on the last round, once the lane's whole run has passed on
 # the same lane layout
 $(TOP)/whole.key: $(TOP_LAST_FINAL) $(LANE_WHOLE).done FORCE
-	$(call content_key,$(TOP)/$(TOP_ECO_LAST).key $(LANE)/whole.key $(LANE_VIEW_FILES) $(WHOLE_SOURCES),$(WHOLE_FLAGS))
+	$(call content_key,$(TOP)/$(TOP_ECO_LAST).key $(LANE)/whole.key $(LANE_VIEW_FILES) $(WHOLE_SOURCES),$(WHOLE_FLAGS) $(call whole_record,mce_top))
 
 $(TOP_WHOLE).done: $(TOP)/whole.key
 	@rm -f $@ && mkdir -p $(dir $@)
