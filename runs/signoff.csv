@@ -19,16 +19,16 @@ mce_top,bench_cycles,5991
 mce_top,bench_path_steps_per_kcycle,671
 mce_top,bench_window_end_ns,6508
 mce_top,bench_window_start_ns,1311
-mce_top,cell_area_um2,3868.83
+mce_top,cell_area_um2,3759.03
 mce_top,core_area_um2,103186
 mce_top,die_area_um2,190114
 mce_top,excepted_endpoints,328
 mce_top,exceptions,8
-mce_top,hold_slack_ns,0.015342
+mce_top,hold_slack_ns,0.007263
 mce_top,max_delays_ns,11.25
 mce_top,period_ns,1.25
-mce_top,power_mw,233.461
-mce_top,setup_slack_ns,0.013421
-mce_top,synth_cells,14074
+mce_top,power_mw,230.093
+mce_top,setup_slack_ns,0.063473
+mce_top,synth_cells,14100
 mce_top,timed_endpoints,21572
-mce_top,wire_length_um,811121
+mce_top,wire_length_um,823974
