@@ -52,6 +52,7 @@ module csr_tb;
   logic        job_active;
   logic        descriptor_held;
   logic [7:0]  lane_busy;
+  logic [7:0]  lane_error;
   logic        framing_error;
   logic        result_formed;
   logic        result_rejected;
@@ -135,6 +136,7 @@ module csr_tb;
     .job_active        (job_active),
     .descriptor_held   (descriptor_held),
     .lane_busy         (lane_busy),
+    .lane_error        (lane_error),
     .framing_error     (framing_error),
     .result_formed     (result_formed),
     .result_rejected   (result_rejected),
@@ -473,6 +475,7 @@ module csr_tb;
     csr_addr        = '0;
     csr_wdata       = '0;
     lane_busy       = 8'd0;
+    lane_error      = 8'd0;
     job_active      = 1'b0;
     descriptor_held = 1'b0;
     quiet_core();
@@ -513,11 +516,13 @@ module csr_tb;
     // Status inputs
     for (int round = 0; round < 8; round++) begin
       lane_busy       = 8'($urandom);
+      lane_error      = 8'($urandom);
       job_active      = 1'($urandom);
       descriptor_held = 1'($urandom);
-      expect_read(STATUS, {16'd0, lane_busy, 6'd0, descriptor_held, job_active}, "STATUS");
+      expect_read(STATUS, {lane_error, 8'd0, lane_busy, 6'd0, descriptor_held, job_active}, "STATUS");
     end
     lane_busy       = 8'd0;
+    lane_error      = 8'd0;
     job_active      = 1'b0;
     descriptor_held = 1'b0;
 
