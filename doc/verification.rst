@@ -459,17 +459,19 @@ Place                        Points  Missed                              Propose
 8 Runs of This Revision
 =======================
 
-This revision changes the layout of the top only (scan stitch, supply grid,
-repair rounds); the RTL, the model and the benches are as at the RTL freeze.
-The following ran on its final netlists (run 012):
+This revision reads the lanes' error outputs into ``STATUS`` at the top, so
+the top's RTL and the engine testbench changed (sections 2.1 and 2.4), and
+it rebuilt both levels with new wire values and repair settings. The
+following ran in run 015, from a clean checkout by ``make signoff``:
 
-* The scan shift simulation through every chain of both final netlists
-  (``make scan-final``): 4 lane chains and 17 top chains, no wrong bit.
-* The cell audit of both final netlists (``make audit-final``).
-* Flat timing across both levels in both modes (``make flat-timing``).
-* The whole sign-off run of the top, with gate-level simulation, coverage,
-  mutants and the bench.
+* the whole sign-off runs of both levels by the release bars, with the
+  bench, gate-level simulation, coverage and mutants (section 6);
+* the scan shift simulation through every chain of both final netlists
+  (``make scan-final``);
+* the cell audit of both final netlists (``make audit-final``);
+* flat timing across both levels in both modes (``make flat-timing``).
 
-Beyond what CI runs on landing (``make test``), the following were not run
-for this revision: the unit benches with ``--faults`` and the bench time
-under 40 s on a quiet machine (section 2.3).
+The long-job bench (section 2.5) ran outside them. Beyond what CI runs on
+landing (``make test``), the unit benches with ``--faults`` were not run
+for this revision, and the bench time was not measured on a quiet machine
+(34 s on a shared one).
