@@ -173,3 +173,5 @@ flat-timing: $(TOP_LAST_FINAL) $(LANE)/layout/eco_6_final.figures
 	    > $(FLAT_TIMING)/flat_timing.txt
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_TIMING)/$(mode)_$(corner).txt)) >> $(FLAT_TIMING)/flat_timing.txt
 	@cat $(FLAT_TIMING)/flat_timing.txt
+	@awk 'NR > 1 && ($$3 < 0 || $$5 < 0) { bad = 1 } END { if (NR < 5) exit 2; exit bad }' $(FLAT_TIMING)/flat_timing.txt \
+	    || (echo "flat-timing: a negative slack or a missing row"; false)
