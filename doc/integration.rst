@@ -21,8 +21,9 @@ modes, ``func`` and ``shift``. Ports, formats and registers are specified in
 the Magdalena-MCE Interface, and the floorplan in the Magdalena-MCE Floorplan
 and Clocking.
 
-Every measured figure names the run that produced it. The final layouts are
-those of run 012 for the top and run 010 for the lane. The measured figures
+Every measured figure names the run that produced it. The final layouts of
+both levels are those of run 015, built by ``make signoff`` from a clean
+checkout. The measured figures
 are kept in the tables of sections 2, 3.2, 6 and 7 and in the list of
 section 9, and section 10 names the report or target that renews each of
 them after a rebuild.
@@ -64,7 +65,7 @@ adapter, with ``core_clk`` and ``core_rst_n`` in the two middle slots. They
 are on M3, each 0.018 x 0.038 um, on the 0.036 um M3 track grid, at a step of
 1.080 or 1.116 um. The stream order is frozen by the interface. The groups
 are listed from west to east in the following table, with the pin centres
-read from the final DEF of run 012.
+read from the final DEF of run 015 (the pins are frozen since run 012).
 
 ====================================  =====  ========================
 Ports, west to east                   Pins   x of the first and last
@@ -138,8 +139,8 @@ outputs. The scan ports' registers are counted apart. ``scan_en`` reaches
 every scan flop and the resets end at their synchronizers, so neither marks
 a port register.
 
-The figures are measured by ``make clock-insertion`` on the top of run 012
-and the lane of run 010, with the lanes flat, the parasitics of each level's
+The figures are measured by ``make clock-insertion`` on the final layouts
+of run 015, with the lanes flat, the parasitics of each level's
 sign-off run, the clock ports driven by ``BUFx4`` as in the constraints, the
 5% early and late derates, and propagated clocks in ``func``. They are listed
 in the following table, in ps. Min, mean, max and spread are of the midway
@@ -148,20 +149,20 @@ figures, early and late are means.
 =============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
 Clock          Corner  Registers       Count   Min    Mean   Max    Spread  Early  Late
 =============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
-``core_clk``   SS      port            389     394.8  401.8  408.2  13.3    372.6  431.0
-``core_clk``   SS      scan ports      32      396.0  429.5  476.2  80.2    398.7  460.3
-``core_clk``   SS      top             4,235   394.8  419.5  472.7  77.9    388.8  450.3
-``core_clk``   SS      all             65,243  394.8  459.6  500.4  105.5   425.6  493.5
-``core_clk``   FF      port            389     225.8  234.4  243.2  17.4    218.6  250.2
-``core_clk``   FF      scan ports      32      228.4  262.0  313.5  85.2    244.5  279.5
-``core_clk``   FF      top             4,235   225.8  253.0  308.2  82.4    235.7  270.2
-``core_clk``   FF      all             65,243  225.8  286.3  323.8  98.0    266.7  306.0
-``reg_clk``    SS      port            51      111.8  112.1  112.3  0.5     103.6  120.7
-``reg_clk``    SS      scan ports      2       108.5  110.2  111.9  3.4     102.2  118.2
-``reg_clk``    SS      all             89      108.5  112.2  112.8  4.3     103.7  120.7
-``reg_clk``    FF      port            51      69.0   69.5   70.0   1.0     64.5   74.5
-``reg_clk``    FF      scan ports      2       67.5   68.3   69.1   1.6     63.6   73.0
-``reg_clk``    FF      all             89      67.5   69.8   70.9   3.4     64.8   74.8
+``core_clk``   SS      port            389     462.1  468.6  480.7  18.5    434.9  502.3
+``core_clk``   SS      scan ports      32      432.9  455.4  486.8  54.0    422.9  488.0
+``core_clk``   SS      top             4,235   459.7  478.0  514.3  54.5    443.4  512.7
+``core_clk``   SS      all             65,243  424.1  443.4  514.3  90.2    410.1  476.6
+``core_clk``   FF      port            389     275.2  284.0  293.9  18.7    264.7  303.2
+``core_clk``   FF      scan ports      32      265.2  281.0  297.4  32.2    262.0  299.9
+``core_clk``   FF      top             4,235   271.5  292.0  330.3  58.8    272.1  312.0
+``core_clk``   FF      all             65,243  258.2  277.6  330.3  72.1    258.2  297.0
+``reg_clk``    SS      port            51      116.6  117.3  118.0  1.3     108.3  126.4
+``reg_clk``    SS      scan ports      2       117.0  119.3  121.6  4.6     110.4  128.2
+``reg_clk``    SS      all             89      116.6  117.7  121.6  5.0     108.4  126.9
+``reg_clk``    FF      port            51      74.4   75.1   75.8   1.5     69.6   80.6
+``reg_clk``    FF      scan ports      2       74.8   76.8   78.9   4.1     71.5   82.2
+``reg_clk``    FF      all             89      74.3   75.6   78.9   4.6     70.0   81.2
 =============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
 
 The ``top`` rows count the top's own registers and the ``all`` rows add the
@@ -172,8 +173,8 @@ port are balanced against the engine's port registers.
 
 The port budgets of section 5 are placed at the mean arrival of the top's
 own registers, which sign-off takes as its reference. In the sign-off run of
-run 012 that reference is 419.5 ps at SS and 253.0 ps at FF for
-``core_clk``, and 112.2 ps at SS and 69.8 ps at FF for ``reg_clk``, the
+run 015 that reference is 478.0 ps at SS and 292.0 ps at FF for
+``core_clk``, and 117.7 ps at SS and 75.6 ps at FF for ``reg_clk``, the
 means of the ``top`` and ``all`` rows above. The port registers' mean lies below it, as the
 table shows.
 
@@ -284,7 +285,7 @@ or 1) runs from ``scan_in[2k + j]`` through its share of the top's
 ``scan_out[2k + j]``. Chain 16 holds the 89 ``reg_clk`` flops. The scan flop
 (``SDFH``) has only an inverting output, so every stage inverts the shifted
 data. The chains are listed in the following table, as the shift simulation
-of the final netlists of run 012 and run 010 counted them.
+of the final netlists of run 015 counted them.
 
 ===================================  ==============  ======  ===========
 Chains                               Clock           Cells   Output
@@ -321,14 +322,14 @@ in the following table.
 ==========================================  ==============================  =========
 Item                                        Value                           Run
 ==========================================  ==============================  =========
-Bump pins on M9                             113 VDD, 112 VSS                012
-Power of the engine, workload, TT           233.5 mW                        012
-Power of one lane, workload, TT             29.0 mW                         010
-Current for each rail                       333.5 mA                        012
-Current for each bump                       2.95 mA VDD, 2.98 mA VSS        012
-Static drop, top, VDD                       1.76%, 12.3 mV at ``u_lane4``   012
-Static drop, top, VSS                       1.20%, 8.43 mV at ``u_lane3``   012
-Static drop, lane, VDD and VSS              0.34%, 2.35 mV                  010
+Bump pins on M9                             113 VDD, 112 VSS                015
+Power of the engine, workload, TT           230.1 mW                        015
+Power of one lane, workload, TT             28.5 mW                         015
+Current for each rail                       328.7 mA                        015
+Current for each bump                       2.91 mA VDD, 2.93 mA VSS        015
+Static drop, top, VDD                       1.74%, 12.1 mV                  015
+Static drop, top, VSS                       1.19%, 8.3 mV                   015
+Static drop, lane, VDD and VSS              0.34%, 2.35 mV                  015
 SRAM power in the drop analysis             1.8 mW each, 32 SRAMs           assumed
 ==========================================  ==============================  =========
 
@@ -380,7 +381,7 @@ estimates.
 
 * The DRC of sign-off ran on a sample of windows, 388 of the top's 1,936 and
   44 of the lane's 220. Markers in rules that the kit's stock blocks break
-  too are not judged (565,648 at the top, 14,400 in the lane). The SRAM is a
+  too are not judged (559,485 at the top, 14,166 in the lane, run 015). The SRAM is a
   black box in the lane's DRC, taken as its LEF pins.
 * The SRAM has a typical timing view only, derated by 10% at every corner.
   Every timing figure through its pins, at SS and FF, is an estimate.
@@ -390,8 +391,13 @@ estimates.
   glitch power is left out. The drop is static, with no dynamic analysis.
 * The flat view of section 3.2 reads the lane's sign-off parasitics, in which
   some nets have several entries that the timer adds together.
-* The pending list of the sign-off configurations is empty. The step
-  latency is 85 cycles uncontended in the RTL against the 96-cycle
+* Flat timing of both final netlists (``make flat-timing``) misses hold by
+  15.7 ps at SS and 5.9 ps at FF on the scan input port paths
+  (``scan_in[3]`` to ``u_job_seq``), against the port budget's reference as
+  the flat run places it, while the top's sign-off with the lane views meets
+  hold with 7.3 ps. It stands in the pending list. A chip that drives
+  ``scan_in`` must hold it 16 ps beyond the budget until this is closed.
+* The step latency is 85 cycles uncontended in the RTL against the 96-cycle
   requirement, and the bench measures 671 path steps per 1,000 cycles
   against the goal of 666 from 4-step jobs (694.6 in long jobs, Magdalena-MCE
   Verification, section 2.5).

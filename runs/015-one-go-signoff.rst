@@ -10,7 +10,14 @@ Run 015: make signoff from a Clean Checkout
 1 Result
 ========
 
-@@RESULT@@
+One ``make signoff SIGNOFF_RELEASE=1`` in a fresh clone of commit 372768a,
+with ``build/`` linked to an empty cache folder, gave SIGNOFF PASS at both
+levels by the release bars, and the project's audit, floorplan check and
+scan shift simulation passed. Flat timing, which did not judge its own
+figures then, read a hold miss of 15.7 ps at the scan input ports (section
+5), so the design is not signed off in full until that is closed. The run
+took 1 h 47 min. A first attempt, which recorded the figures, stopped in the
+top's DRC when the build disk filled up (section 2).
 
 2 Attempt A
 ===========
@@ -64,7 +71,65 @@ counts the engine bench alone): SIGNOFF PASS, 29 passed, record 18 of 18.
 3 Attempt B
 ===========
 
-@@ATTEMPTB@@
+Attempt B ran ``make signoff SIGNOFF_RELEASE=1`` in a fresh clone of commit
+372768a, whose ``runs/signoff.csv`` holds the figures that attempt A
+recorded, so that the whole runs compared with them. Every layout stage
+gave the same figures as in attempt A. The stages are listed in the
+following table, with the machine shared with a CI run from 15:35 to 16:40.
+
+=====================================  ==============  ===========================================
+Stage                                  Time            Outcome
+=====================================  ==============  ===========================================
+Lane synthesis to GDS                  15:31 to 15:32  as in attempt A
+Lane judge                             15:32 to 15:54  19 passed; setup +29.8 ps, hold +11.4 ps
+Lane repair, views, top to GDS         15:54 to 15:59  4 cells in the lane
+Lane whole run, release                15:54 to 16:21  SIGNOFF PASS, 29 passed, record 18 of 18
+Top judges and rounds 1 to 3           15:59 to 16:34  91, 7, 3 and 0 pins over the slew limit
+Top whole run, release                 16:34 to 17:17  SIGNOFF PASS, 31 passed, record 19 of 19
+Own checks and pictures                17:17 to 17:19  see below
+=====================================  ==============  ===========================================
+
+The verdict lines were::
+
+   SIGNOFF PASS mce_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mce_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's run gave setup +63.5 ps at SS, hold +7.3 ps at FF, clock skew
+58.8 ps, drop 1.74% (VDD) and 1.19% (VSS), power 230.1 mW, coverage 95.1%
+of lines and 91.5% of branches, mutants 90% and 85% in control, DRC clean
+on 388 of 1,936 windows (559,485 markers in 15 rules that stock blocks also
+break are not judged) and LVS traced to the lanes' pins. The lane's gave
+setup +30.5 ps, hold +12.4 ps, drop 0.34%, coverage 94.3% and 90.4% and
+mutants 93.3% and 95% by the engine bench alone, and DRC clean on 44 of 220
+windows.
+
+5 Own Checks
+============
+
+The own checks of the run gave the following lines::
+
+   cell_audit: PASS mce_lane-final: SLVT 3.2%, no removed cell
+   cell_audit: PASS mce_top-final: SLVT 10.5%, no removed cell
+   floorplan_check: PASS
+   SCAN chain 0 to 16: 4,075 or 4,076 cells (89 on chain 16), 0 wrong
+   Mode     Corner  Setup WNS    Setup TNS   Hold WNS     Hold TNS
+   func     slow         11.0          0.0      -15.7        -17.2
+   func     fast        283.3          0.0       -5.9         -5.9
+   shift    slow       4919.1          0.0      -15.7        -17.2
+   shift    fast       5324.4          0.0       -5.9         -5.9
+
+The flat hold misses are input port paths from ``scan_in[3]`` and
+``scan_in[10]`` to ``u_job_seq/tag_q``. In the flat run the input delay is
+placed at a clock arrival of 416.2 ps, while the capture register of
+``u_job_seq`` is clocked at 513.8 ps. The worst register-to-register hold
+among the listed flat paths is +15.9 ps at FF. The top's sign-off with the
+lane views meets hold on the same ports. The flat-timing target printed
+the figures without judging them, so the run ended with exit 0; it now
+fails on a negative slack, and the miss stands in the pending list
+(``flat_timing_hold``) until the port reference of the flat run and sign-off
+are reconciled or the ports get hold margin. After the run, ``make views``
+and ``make clock-insertion`` in the same build wrote every view of both
+levels and the insertion figures of the integration notes.
 
 4 Parasitics and Repair Rounds
 ==============================

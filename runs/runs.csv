@@ -21,3 +21,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 012,mce_top,sign-off,0.0134,0.000,0.0153,,0,3869,29569,round 3 (2 sized; 1 wide); whole run SIGNOFF PASS; DRC and LVS pass; flat setup +42.0 ps; hold +10.1 ps
 013,both,correlation,,,,,,,,flow parasitics against sign-off extraction on the layouts of runs 010 and 012; fitted wire values per level; no layout built
 014,mce_top,global route,0.0465,0.000,-0.0016,,,3761,26527,from run 012's placement: fitted wire values, hold repair on missed ends only, 40% slew margin; 2495 hold buffers (4452 before)
+015,mce_lane,sign-off,0.0305,0.000,0.0124,,0,8065,55737,make signoff from a clean checkout (372768a); release whole run SIGNOFF PASS; judge before repair +29.8 ps; drop 0.34%
+015,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,same run; rounds 91/7/3/0 slew pins, 46 hold buffers in round 1; release whole run SIGNOFF PASS; drop 1.74%; flat hold -15.7 ps at scan_in ports (pending)
