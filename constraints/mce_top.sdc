@@ -93,10 +93,26 @@ if {$mode eq "shift"} {
 }
 
 # ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival of
+# the top's own registers. Sign-off reads the lanes as blocks and leaves them
+# out of that mean. The flat timing of the top with the lanes' netlists sees
+# the lanes' registers as leaf cells of the top and would count them too, so
+# that run defines flat_port_reference, which gives the same reference.
+proc port_reference {clock} {
+    if {[info commands ::flat_port_reference] ne ""} {
+        return [::flat_port_reference $clock]
+    }
+    return [at_mean_arrival $clock]
+}
+
+# ----------------------------------------------------------------------------
 # Streams on core_clk
 # ----------------------------------------------------------------------------
 
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_reference core_clk]
 
 set_input_delay  {*}$core_outside -max $stream_in  $stream_inputs
 set_input_delay  {*}$core_outside -min 0           $stream_inputs
@@ -107,7 +123,7 @@ set_output_delay {*}$core_outside -min 0           $stream_outputs
 # Register port on reg_clk
 # ----------------------------------------------------------------------------
 
-set reg_outside [at_mean_arrival reg_clk]
+set reg_outside [port_reference reg_clk]
 
 set_input_delay  {*}$reg_outside -max $csr_in  $csr_inputs
 set_input_delay  {*}$reg_outside -min 0        $csr_inputs

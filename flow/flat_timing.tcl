@@ -34,10 +34,49 @@ if {$lanes != 8} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the mean clock arrival of the built tree
+# The port budgets count from the register nearest the mean clock arrival of
+# the top's own registers, as in the top's sign-off, which reads the lanes as
+# blocks and leaves their registers out. A register's arrival is taken midway
+# between the early and late arrival of its rising edge. The SDC calls this
+# procedure where it sets the port delays.
+set reference_file [open $::env(REFERENCE_FILE) w]
+
+proc ::flat_port_reference {clock} {
+    global reference_file
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match u_lane* [get_full_name $pin]]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $arrivals]} {
+        error "flat timing: no register of the top on $clock"
+    }
+    set sum 0.0
+    foreach arrival $arrivals {
+        set sum [expr {$sum + [lindex $arrival 1]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set nearest [lindex $arrivals 0]
+    foreach arrival $arrivals {
+        if {abs([lindex $arrival 1] - $mean) < abs([lindex $nearest 1] - $mean)} {
+            set nearest $arrival
+        }
+    }
+    lassign $nearest pin time
+    puts $reference_file [format "%-8s %-6s %-9s %6d registers, mean %7.1f ps, reference %7.1f ps at %s" \
+        $::env(SIGNOFF_MODE) $::env(FLAT_CORNER) $clock [llength $arrivals] $mean $time [get_full_name $pin]]
+    return [list -clock $clock -reference_pin $pin]
+}
+
 set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
+close $reference_file
 
 # ----------------------------------------------------------------------------
 # Figures

@@ -162,7 +162,10 @@ define flat_run
 	    TOP_NETLIST=$(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.v TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    LANE_NETLIST=$(LANE_FINAL_RESULTS)/6_final.v LANE_SPEF=$(LANE_FINAL_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(FLAT_TIMING)/$(1)_$(2).txt PATHS_FILE=$(FLAT_TIMING)/$(1)_$(2)_paths.txt \
+	    REFERENCE_FILE=$(FLAT_TIMING)/$(1)_$(2)_reference.txt \
 	    $(call pnr_script,flow/flat_timing.tcl,$(FLAT_TIMING)/$(1)_$(2).log)
+	@test "$$(grep -c -w -e core_clk -e reg_clk $(FLAT_TIMING)/$(1)_$(2)_reference.txt)" = 2 \
+	    || (echo "flat-timing: the SDC did not take the port reference of both clocks in $(1) $(2)"; false)
 
 endef
 
@@ -172,6 +175,8 @@ flat-timing: $(TOP_LAST_FINAL) $(LANE)/layout/eco_6_final.figures
 	@printf "%-8s %-6s %10s %12s %10s %12s  %s\n" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Worst ends" \
 	    > $(FLAT_TIMING)/flat_timing.txt
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_TIMING)/$(mode)_$(corner).txt)) >> $(FLAT_TIMING)/flat_timing.txt
-	@cat $(FLAT_TIMING)/flat_timing.txt
+	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_TIMING)/$(mode)_$(corner)_reference.txt)) \
+	    > $(FLAT_TIMING)/flat_reference.txt
+	@cat $(FLAT_TIMING)/flat_timing.txt $(FLAT_TIMING)/flat_reference.txt
 	@awk 'NR > 1 && ($$3 < 0 || $$5 < 0) { bad = 1 } END { if (NR < 5) exit 2; exit bad }' $(FLAT_TIMING)/flat_timing.txt \
 	    || (echo "flat-timing: a negative slack or a missing row"; false)
