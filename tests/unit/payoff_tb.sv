@@ -55,7 +55,7 @@ module payoff_tb;
   int checks = 0;
 
   initial begin
-    #1000000;
+    #3000000;
     $display("payoff_tb: watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -313,6 +313,25 @@ module payoff_tb;
     drain();
     compare("step counts");
     check(quad_count + exp_count > 32'd300, "steps were counted");
+
+    // Counts past 2^18: every bit up to 18 of both counts carries once
+    do_clear();
+    step_valid     = 1'b1;
+    step_fallback  = 1'b0;
+    step_quadratic = 1'b0;
+    repeat ((1 << 18) + 7) begin
+      model_exp++;
+      step();
+    end
+    step_quadratic = 1'b1;
+    repeat ((1 << 18) + 5) begin
+      model_quad++;
+      step();
+    end
+    step_valid = 1'b0;
+    drain();
+    compare("counts past 2^18");
+    check(exp_count == 32'h00040007 && quad_count == 32'h00040005, "bit 18 of both counts set");
 
     // Clear in the middle of a payoff drops it
     send(32'h3F800000, 32'h3F800000);
