@@ -235,7 +235,10 @@ second result, and with ``LONG_TIMEOUT=5``.
 Every unit has a bench that runs in Verilator and in the project simulator
 and prints ``BENCH PASS``. Each runner takes ``--faults``, which applies the
 matching patches of ``tests/unit/faults/`` to a copy of the bench and expects
-``BENCH FAIL``. The runners are listed in the following table.
+``BENCH FAIL``. At commit 954dcef all 17 patches, among them the seven
+that carry the top's survivors 12 and 95 (section 6.2), failed their benches
+in both simulators (34 of 34 runs of the four runners with ``--faults``).
+The runners are listed in the following table.
 
 =================================  ====================================  ==========================================
 Runner                             Benches                               Units
@@ -332,8 +335,12 @@ testbench, whose register check after run ``random +seed=1`` reads
 ``STATUS`` as 0xFF000000 against 0x00000000.
 
 In the survivor tables, "No test" marks a mutant that no input sequence
-tells apart from the design, and "No short test" one that needs a count
-that no run within the bench's time budget reaches.
+tells apart from the design. A survivor marked "Caught by" a unit bench
+needs a count that no run of the engine bench reaches within its time
+budget; the unit bench kills the same change, applied as a patch of
+``tests/unit/faults/``, so the survivor is not equivalent but has a test.
+The sign-off command counts the engine bench alone, so these stay survivors
+in its figures.
 
 6.2 Survivors of the top
 ------------------------
@@ -351,17 +358,26 @@ Number  Place                            Change                                 
                                                                                     ports, which take the unit output instead
                                                                                     in a cycle when the word is written, so no
                                                                                     rising-edge register sees the difference.
-12      ``mce_reduce.sv:121``,           bit 25 of one carry-save term of the       No short test. The carry needs a lane's
-        quadratic count tree             quadratic counts inverted                  quadratic count near 2^25 steps, tens of
-                                                                                    millions of cycles.
+12      ``mce_reduce.sv:121``,           bit 25 of one carry-save term of the       Caught by ``reduce_tb``, not by the engine
+        quadratic count tree             quadratic counts inverted                  bench. At the engine the carry needs a
+                                                                                    lane's quadratic count near 2^25 steps, tens
+                                                                                    of millions of cycles. The unit bench draws
+                                                                                    lane counts up to 2^29, and fails on each of
+                                                                                    the patches ``reduce_tb-quad_carry_a`` to
+                                                                                    ``_f``, which put the change into each
+                                                                                    carry-save level of the tree in turn.
 25      ``mce_seq.sv:89``, lane 3        exponent bit 2 stuck at 1 in the zero      No test. It sits in the sign of the branch
                                          test of t for the branch decision          compare, where it turns -0 negative. A t of
                                                                                     -0 compares below tmax and tq either way, and
                                                                                     no unit produces a subnormal. The flushed-m2
                                                                                     job added to ``branches`` checks the decision
                                                                                     next to it.
-95      ``mce_payoff.sv:139``, lane 4    bit 18 of the exponential count stuck      No short test. It needs 2^18 exponential
-                                         at 0                                       steps in one lane, about 3 million cycles.
+95      ``mce_payoff.sv:139``, lane 4    bit 18 of the exponential count stuck      Caught by ``payoff_tb``, not by the engine
+                                         at 0                                       bench. At the engine it needs 2^18
+                                                                                    exponential steps in one lane, about 3
+                                                                                    million cycles. The unit bench counts each
+                                                                                    kind of step past 2^18, and fails on the
+                                                                                    patch ``payoff_tb-exp_count_bit18``.
 99      ``mce_icdf.sv:74``, lane 1       valid term of the fill-pointer update      No test. The second-draw bit of stage 3 is
                                          stuck at 1                                 set only together with its valid bit, so
                                                                                     the term is redundant.
@@ -461,17 +477,24 @@ Place                        Points  Missed                              Propose
 
 This revision reads the lanes' error outputs into ``STATUS`` at the top, so
 the top's RTL and the engine testbench changed (sections 2.1 and 2.4), and
-it rebuilt both levels with new wire values and repair settings. The
-following ran in run 015, from a clean checkout by ``make signoff``:
+it rebuilt both levels with new wire values and repair settings. Since
+then, the constraints take the port reference through a procedure that the
+flat run defines, and the payoff bench counts past 2^18 with seven new
+fault patches (sections 3 and 6.2). The following ran in run 016, from a
+clean checkout of commit 954dcef by ``make signoff SIGNOFF_RELEASE=1``, as
+they had in run 015 at commit 372768a:
 
 * the whole sign-off runs of both levels by the release bars, with the
-  bench, gate-level simulation, coverage and mutants (section 6);
+  bench, gate-level simulation, coverage and mutants (section 6), which
+  gave the figures of section 6.1 again;
 * the scan shift simulation through every chain of both final netlists
   (``make scan-final``);
 * the cell audit of both final netlists (``make audit-final``);
-* flat timing across both levels in both modes (``make flat-timing``).
+* flat timing across both levels in both modes (``make flat-timing``),
+  which met setup and hold in run 016 and missed hold at the scan input
+  ports in run 015, before the port reference was reconciled.
 
-The long-job bench (section 2.5) ran outside them. Beyond what CI runs on
-landing (``make test``), the unit benches with ``--faults`` were not run
-for this revision, and the bench time was not measured on a quiet machine
-(34 s on a shared one).
+The long-job bench (section 2.5) ran outside them, at commit c32bce2's RTL,
+which the later commits leave unchanged. The four unit-bench runners with
+``--faults`` ran at commit 954dcef (section 3). The bench time was not
+measured on a quiet machine (34 s on a shared one).

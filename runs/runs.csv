@@ -23,3 +23,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 014,mce_top,global route,0.0465,0.000,-0.0016,,,3761,26527,from run 012's placement: fitted wire values, hold repair on missed ends only, 40% slew margin; 2495 hold buffers (4452 before)
 015,mce_lane,sign-off,0.0305,0.000,0.0124,,0,8065,55737,make signoff from a clean checkout (372768a); release whole run SIGNOFF PASS; judge before repair +29.8 ps; drop 0.34%
 015,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,same run; rounds 91/7/3/0 slew pins, 46 hold buffers in round 1; release whole run SIGNOFF PASS; drop 1.74%; flat hold -15.7 ps at scan_in ports (pending)
+016,mce_lane,sign-off,0.0305,0.000,0.0124,,0,8065,55737,make signoff from a clean checkout (954dcef); layouts as run 015; release whole run SIGNOFF PASS; record 18/18
+016,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,same run; layouts as run 015; release whole run SIGNOFF PASS; record 19/19; flat setup +11.0 ps, hold +16.2 ps (SS) +5.9 ps (FF) against the top's own port reference
