@@ -11,7 +11,7 @@ PYTHON    ?= python3
 include tools/tools.mk
 
 .PHONY: all lib synth-lane place-lane equiv-lane synth-top place-top audit audit-cases \
-        floorplan-check floorplan-cases early-lane early-top FORCE
+        floorplan-check floorplan-cases floorplan-spare-case early-lane early-top FORCE
 all: place-lane
 
 # Content keys: a key file is rewritten only when the hash of its inputs
@@ -68,7 +68,7 @@ $(LANE_NETLIST): $(LANE)/synth.key
 synth-lane: $(LANE_NETLIST)
 
 $(LANE)/place.key: $(LANE_NETLIST) FORCE | lib
-	$(call content_key,$(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/*.tcl flow/mce_lane/*) $(LIB)/manifest.txt,$(FLOW_DONT_USE))
+	$(call content_key,$(LANE_NETLIST) $(LANE_SDC) $(filter-out flow/decap.tcl,$(wildcard flow/*.tcl flow/mce_lane/*)) $(LIB)/manifest.txt,$(FLOW_DONT_USE))
 
 # The flow's own stages are called by their do- targets, which skip its
 # dependency check: that check would synthesize again from the RTL.
@@ -141,6 +141,17 @@ floorplan-check: $(LANE_PLACED)
 floorplan-cases:
 	! $(PYTHON) scripts/floorplan_check.py --def tests/cases/floorplan_bad_lane.def \
 	    --config tests/cases/floorplan_bad_lane.mk
+
+# The placed lane without the spare groups of the bank channel's two top grid
+# rows must fail the spare count of that region alone
+floorplan-spare-case: $(LANE_PLACED)
+	@mkdir -p $(LANE)/cases
+	sed '/^ *- spare_grid_r1[01]_/,/;/d' $(LANE_PLACED) > $(LANE)/cases/spares_missing.def
+	! $(PYTHON) scripts/floorplan_check.py --def $(LANE)/cases/spares_missing.def \
+	    --config flow/mce_lane/config.mk > $(LANE)/cases/spares_missing.txt
+	grep -q "FAIL spares bank channel" $(LANE)/cases/spares_missing.txt
+	! grep -q "FAIL spares datapath" $(LANE)/cases/spares_missing.txt
+	@grep "spares" $(LANE)/cases/spares_missing.txt
 
 FORCE:
 

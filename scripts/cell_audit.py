@@ -4,10 +4,15 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
 from pathlib import Path
+
+KIT_LEF    = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+SPARE      = re.compile(r"^\\?spare_")
+DECAP      = re.compile(r"^DECAP")
 
 KIT_CELL   = re.compile(r"^\w+_ASAP7_75t_(?P<vt>R|L|SL|SRAM)$")
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -29,9 +34,11 @@ def read_verilog(path, top):
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
 
     modules = {}
+    spare_cells = {}
     for match in re.finditer(r"\bmodule\s+(\\?\S+?)\s*[(#;](.*?)\bendmodule\b", text, flags=re.S):
         name, body = match.group(1), match.group(2)
         instances = Counter()
+        spares = Counter()
         for statement in body.split(";"):
             words = statement.split()
             if len(words) < 2 or words[0] in KEYWORDS or words[0].startswith("`"):
@@ -42,7 +49,10 @@ def read_verilog(path, top):
                 rest = re.sub(r"^#\s*\((?:[^()]|\([^()]*\))*\)", "", rest).lstrip()
             if re.match(r"^(\\\S+|[A-Za-z_][\w$]*(\s*\[[^\]]*\])?)\s*\(", rest):
                 instances[master] += 1
+                if SPARE.match(rest):
+                    spares[master] += 1
         modules[name] = instances
+        spare_cells[name] = spares
 
     if not modules:
         sys.exit(f"cell_audit: no module in {path}")
@@ -67,11 +77,12 @@ def read_verilog(path, top):
                 flat[master] += count * number
 
     expand(top, 1, 0)
-    return flat
+    return flat, spare_cells[top]
 
 
 def read_def(path):
     flat = Counter()
+    spares = Counter()
     inside = False
     for line in path.read_text().splitlines():
         words = line.split()
@@ -84,9 +95,34 @@ def read_def(path):
             break
         if inside and words[0] == "-" and len(words) >= 3:
             flat[words[2]] += 1
+            if SPARE.match(words[1]):
+                spares[words[2]] += 1
     if not flat:
         sys.exit(f"cell_audit: no components in {path}")
-    return flat
+    return flat, spares
+
+
+def read_lef_areas():
+    areas = {}
+    paths = sorted(KIT_LEF.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+    if not paths:
+        sys.exit(f"cell_audit: no cell LEF in {KIT_LEF}")
+    for path in paths:
+        macro = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                areas[macro] = float(words[1]) * float(words[3])
+    return areas
+
+
+def area_of(counts, areas):
+    missing = sorted(master for master in counts if master not in areas)
+    if missing:
+        sys.exit(f"cell_audit: no LEF size for {missing[:4]}")
+    return sum(areas[master] * number for master, number in counts.items())
 
 
 # ----------------------------------------------------------------------------
@@ -110,9 +146,9 @@ def main():
         sys.exit(f"cell_audit: {args.removed} is empty")
 
     if args.netlist.suffix == ".def":
-        counts = read_def(args.netlist)
+        counts, spares = read_def(args.netlist)
     else:
-        counts = read_verilog(args.netlist, args.top)
+        counts, spares = read_verilog(args.netlist, args.top)
 
     label = args.label or args.netlist.name
     by_vt = Counter()
@@ -142,6 +178,24 @@ def main():
         print(f"  other master        {number:8d}   {master}")
     print(f"  removed cells used  {sum(used_removed.values()):8d}")
     for master, number in sorted(used_removed.items()):
+        print(f"    {master:32s} {number:6d}")
+
+    # Spare and decap cells, apart; the spares are in the counts above too
+    areas = read_lef_areas()
+    kit_cells = {master: number for master, number in counts.items() if KIT_CELL.match(master)}
+    cell_area = area_of({m: n for m, n in kit_cells.items() if not NOT_COUNTED.match(m)}, areas)
+    spare_total = sum(spares.values())
+    spare_area = area_of(spares, areas)
+    spare_slvt = sum(number for master, number in spares.items() if master.endswith("_SL"))
+    spare_removed = sum(number for master, number in spares.items() if master in removed)
+    decaps = Counter({master: number for master, number in counts.items() if DECAP.match(master)})
+    print(f"  standard-cell area  {cell_area:10.1f} um2")
+    print(f"  spare cells         {spare_total:8d}   {spare_area:.1f} um2, "
+          f"{100.0 * spare_area / cell_area:.2f}% of the cell area, {spare_slvt} SLVT, {spare_removed} removed")
+    for master, number in sorted(spares.items()):
+        print(f"    {master:32s} {number:6d}")
+    print(f"  decap cells         {sum(decaps.values()):8d}   {area_of(decaps, areas):.1f} um2")
+    for master, number in sorted(decaps.items()):
         print(f"    {master:32s} {number:6d}")
 
     failures = []

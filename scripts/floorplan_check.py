@@ -26,6 +26,17 @@ PIN_LAYERS       = {"M3", "M5"}
 TOP_LAYER        = "M5"
 HALO_UM          = 1.0
 NOT_COUNTED      = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_GRID       = (6, 12)     # columns and rows of spare groups over the core
+SPARE_REACH_UM   = 8.0         # a spare cell stands this near its grid point
+SPARE_HALF_UM    = (2.5, 1.0)  # half width and height of a group's box
+SPARE_CELLS      = {
+    "tie_lo": "TIELOx1_ASAP7_75t_L", "tie_hi": "TIEHIx1_ASAP7_75t_L",
+    "inv0": "INVx2_ASAP7_75t_L", "inv1": "INVx2_ASAP7_75t_L", "buf": "BUFx2_ASAP7_75t_L",
+    "delay": "HB1xp67_ASAP7_75t_L", "nand2": "NAND2x1_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_L",
+    "and2": "AND2x2_ASAP7_75t_L", "or2": "OR2x2_ASAP7_75t_L", "xor2": "XOR2x1_ASAP7_75t_L",
+    "ao21": "AO21x1_ASAP7_75t_L", "ao22": "AO22x1_ASAP7_75t_L", "oa21": "OA21x2_ASAP7_75t_L",
+    "oa22": "OA22x2_ASAP7_75t_L", "flop0": "SDFHx1_ASAP7_75t_R", "flop1": "SDFHx1_ASAP7_75t_R",
+}
 BUFFER           = re.compile(r"^(BUF|HB)")
 INVERTER         = re.compile(r"^(INV|CKINV)")
 
@@ -254,7 +265,8 @@ def check_pins(design, findings):
 def check_chains(design, findings):
     components = design["components"]
     nets = design["nets"]
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    flops = {name for name, c in components.items()
+             if c["master"].startswith("SDFH") and not name.startswith("spare_")}
     plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
     findings.check(not plain, "scan cells only", f"{len(flops)} scan flops, {len(plain)} plain flops")
 
@@ -320,6 +332,70 @@ def check_chains(design, findings):
     findings.check(len(seen) == len(flops), "every flop on a chain", f"{len(seen)} of {len(flops)}")
 
 
+def check_spares(design, core, findings):
+    components = design["components"]
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+    clock = design["pins"].get("core_clk", [{}])[0].get("net")
+
+    # Keep-outs: banks with their 1 um row halo, and the placement blockages
+    keep_outs = [box for _, box in design["blockages"]]
+    width, height = None, None
+    bank_floor = None
+    for component in components.values():
+        if component["master"] == RAM_MASTER and component["x"] is not None:
+            width, height = 16.72, 42.0
+            keep_outs.append((component["x"] - HALO_UM, component["y"] - HALO_UM,
+                              component["x"] + width + HALO_UM, component["y"] + height + HALO_UM))
+            low = component["y"] - HALO_UM
+            bank_floor = low if bank_floor is None else min(bank_floor, low)
+
+    groups = defaultdict(dict)
+    for name, component in components.items():
+        match = re.match(r"^(spare_grid_r\d+_c\d+)_(\w+)$", name)
+        if match:
+            groups[match.group(1)][match.group(2)] = (name, component)
+
+    columns, rows = SPARE_GRID
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows
+    counts = defaultdict(lambda: [0, 0])
+    expected_names = set()
+    for row in range(rows):
+        for column in range(columns):
+            x = core[0] + (column + 0.5) * pitch_x
+            y = core[1] + (row + 0.5) * pitch_y
+            box = (x - SPARE_HALF_UM[0], y - SPARE_HALF_UM[1], x + SPARE_HALF_UM[0], y + SPARE_HALF_UM[1])
+            if any(box[0] < k[2] and k[0] < box[2] and box[1] < k[3] and k[1] < box[3] for k in keep_outs):
+                continue
+            region = "bank channel" if bank_floor is not None and y >= bank_floor else "datapath"
+            name = f"spare_grid_r{row:02d}_c{column}"
+            expected_names.add(name)
+            counts[region][1] += 1
+            cells = groups.get(name, {})
+            good = set(cells) == set(SPARE_CELLS)
+            for role, (instance, component) in cells.items():
+                if component["master"] != SPARE_CELLS.get(role) or component["x"] is None:
+                    good = False
+                elif abs(component["x"] - x) + abs(component["y"] - y) > SPARE_REACH_UM:
+                    good = False
+                elif role.startswith("flop"):
+                    if net_of.get((instance, "CLK")) != clock or net_of.get((instance, "SI")) != f"{name}_lo":
+                        good = False
+            counts[region][0] += good
+
+    for region in ("datapath", "bank channel"):
+        placed, planned = counts[region]
+        findings.check(planned > 0 and placed == planned, f"spares {region}",
+                       f"{placed} of {planned} groups complete, within {SPARE_REACH_UM:.0f} um of the grid, "
+                       f"flops on core_clk and off the chains")
+    extra = sorted(set(groups) - expected_names)
+    findings.check(not extra, "spares on the grid only", f"{len(groups)} groups" +
+                   (f", off the grid: {extra[:4]}" if extra else ""))
+
+
 def check_layers(design, config, findings):
     findings.check(config.get("MAX_ROUTING_LAYER") == TOP_LAYER, "top routing layer",
                    f"MAX_ROUTING_LAYER {config.get('MAX_ROUTING_LAYER')}, {TOP_LAYER} expected")
@@ -361,6 +437,7 @@ def main():
     check_macros(design, sizes, core, findings)
     check_pins(design, findings)
     check_chains(design, findings)
+    check_spares(design, core, findings)
     check_layers(design, config, findings)
 
     if findings.failures:

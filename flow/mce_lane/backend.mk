@@ -39,7 +39,7 @@ $(LANE_GRT): $(LANE)/grt.key
 	@grep -h "GRT-9010\|GRT-9011" $(LANE)/layout/grt.log | tail -2
 
 $(LANE)/route.key: $(LANE_GRT) FORCE
-	$(call content_key,$(LANE)/grt.key flow/mce_lane/fill.tcl,)
+	$(call content_key,$(LANE)/grt.key flow/decap.tcl flow/mce_lane/fill.tcl,)
 
 $(LANE_ROUTE): $(LANE)/route.key
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \

@@ -72,6 +72,9 @@ export LAYER_PARASITICS_FILE = $(MCE_ROOT)/flow/mce_lane/rc.tcl
 export SCAN_CHAINS                   = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
 
+# Spare groups join after the stitch, so they are on no chain
+export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/mce_lane/spares.tcl
+
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -105,12 +108,16 @@ export HOLD_SLACK_MARGIN  = 15
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(MCE_ROOT)/flow/mce_lane/grt_repair.tcl
 
+# Decap cells go in ahead of the router, never after it
+export PRE_DETAIL_ROUTE_TCL = $(MCE_ROOT)/flow/decap.tcl
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-# Filler cells only, since decap cells placed after routing can break spacing
-# to the wires. Each gap takes the flavour of its neighbours' implant.
+# Filler cells only: the decap cells are in before the router, since placed
+# after routing they can break spacing to the wires. Each gap takes the
+# flavour of its neighbours' implant.
 export FILL_CELLS        = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 export POST_FILLCELL_TCL = $(MCE_ROOT)/flow/mce_lane/fill.tcl
 

@@ -31,7 +31,12 @@ slack_line "before"
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# Fill goes, decap cells stay: remove_fillers would take both
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 
 # Standing cells are locked, so that only new and resized cells move
 set masters {}

@@ -42,7 +42,7 @@ $(TOP_GRT): $(TOP)/grt.key
 	@grep -h -A11 "Final congestion report" $(TOP)/layout/grt.log | tail -1
 
 $(TOP)/route.key: $(TOP_GRT) FORCE
-	$(call content_key,$(TOP)/grt.key flow/mce_top/fill.tcl,)
+	$(call content_key,$(TOP)/grt.key flow/decap.tcl flow/mce_top/fill.tcl,)
 
 $(TOP_ROUTE): $(TOP)/route.key
 	$(TOP_FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \

@@ -57,5 +57,15 @@ $member setLocation $x 5400
 
 [dict get $victims barred] swapMaster [$db findMaster INVxp67_ASAP7_75t_R]
 
+# The register block's spare groups removed
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_register_block_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr spares
+    }
+}
+
 write_db $::env(BAD_ODB)
-utl::info FLW 995 "broke lane 5, job_data\[3:4\], [join [lmap {kind inst} $victims {list $kind [$inst getName]}] {, }]"
+utl::info FLW 995 "broke lane 5, job_data\[3:4\], [join [lmap {kind inst} $victims {list $kind [$inst getName]}] {, }],\
+    $spares spare cells of the register block"

@@ -82,6 +82,7 @@ export SCAN_CHAINS                   = 17
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_timing.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 export PLACE_DENSITY          = 0.55
@@ -124,6 +125,9 @@ export HOLD_SLACK_MARGIN  = 15
 
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt_repair.tcl
+
+# Decap cells go in ahead of the router, never after it
+export PRE_DETAIL_ROUTE_TCL = $(MCE_ROOT)/flow/decap.tcl
 export GRT_SLEW_MARGIN         = 40
 
 # ----------------------------------------------------------------------------

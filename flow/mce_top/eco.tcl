@@ -35,7 +35,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-remove_fillers
+# Fill goes, decap cells stay: remove_fillers would take both
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 
 # Drivers of nets near the slew limit are sized up first

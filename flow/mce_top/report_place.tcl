@@ -402,6 +402,56 @@ foreach place {south_strip central_channel} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+# Groups of the Magdalena-MCE Floorplan and Clocking, section 8.1, by place,
+# with the clock of their flops. A group counts when all its cells stand in
+# the place's area and its flops hang on the right clock and on no chain.
+source [file join [file dirname [info script]] .. spare_cells.tcl]
+set spare_places {register_block 3 reg_clk south_strip 12 core_clk central_channel 12 core_clk}
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_([a-z_]+?)_([0-9]+))_([a-z0-9_]+)$} [$inst getName] -> group place index role]} {
+        dict lappend spare_groups $group [list $place $role $inst]
+    }
+}
+set spare_table {}
+if {$south_lane ne "NULL" && $north_lane ne "NULL"} {
+    foreach {place expected clock} $spare_places {
+        set area [expr {$place eq "central_channel" ? $central : $strip}]
+        lassign $area x1 y1 x2 y2
+        set clock_net [[$block findBTerm $clock] getNet]
+        set complete 0
+        dict for {group cells} $spare_groups {
+            if {[lindex $cells 0 0] ne $place} {
+                continue
+            }
+            set roles [dict create {*}$::spare_cells]
+            set good [expr {[llength $cells] == [dict size $roles]}]
+            foreach cell $cells {
+                lassign $cell - role inst
+                lassign [$inst getLocation] x y
+                if {![dict exists $roles $role] || [[$inst getMaster] getName] ne [dict get $roles $role]
+                        || $x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
+                    set good 0
+                } elseif {[string match flop* $role]} {
+                    set si [[$inst findITerm SI] getNet]
+                    if {[[$inst findITerm CLK] getNet] ne $clock_net || $si eq "NULL" || [$si getName] ne "${group}_lo"} {
+                        set good 0
+                    }
+                }
+            }
+            incr complete $good
+        }
+        if {$complete < $expected} {
+            fault "spares $place: $complete of $expected groups complete and in place"
+        }
+        lappend spare_table [list $place $complete $expected $clock]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 
@@ -436,6 +486,12 @@ puts $report [format "%-34s %8s %12s %12s %8s" "Area" "Members" "Rows (um2)" "Ce
 foreach area $areas {
     lassign $area name members rows cells
     puts $report [format "%-34s %8s %12.1f %12.1f %7.1f%%" $name $members $rows $cells [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+}
+
+puts $report ""
+puts $report [format "%-34s %8s %8s %8s" "Spare groups" "Placed" "Planned" "Clock"]
+foreach entry $spare_table {
+    puts $report [format "%-34s %8d %8d %8s" {*}$entry]
 }
 
 puts $report ""

@@ -55,7 +55,7 @@ TOP_REPORT  := $(TOP)/layout/place_report.txt
 TOP_PICTURE := $(TOP)/layout/mce_top_placed.png
 
 # Scripts that only read the placed top stay out of the key
-TOP_FLOW_FILES = $(filter-out %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estimate.tcl %/bad_floorplan.tcl \
+TOP_FLOW_FILES = $(filter-out %/decap.tcl %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estimate.tcl %/bad_floorplan.tcl \
                    %/backend.mk %/cts.tcl %/cts_repair.tcl %/grt_repair.tcl %/fill.tcl %/final_rc.tcl \
                    %/final_timing.tcl %/eco.tcl %/figures.tcl %/picture_routed.tcl,\
                    $(wildcard flow/*.tcl flow/mce_top/*))
@@ -96,7 +96,8 @@ place-top-cases: $(TOP_PLACED)
 	    $(call pnr_script,flow/mce_top/bad_floorplan.tcl,$(TOP)/cases/bad_floorplan.log)
 	! $(call report_top,func,$(TOP)/cases/bad_place.odb,$(TOP)/cases/report.txt,$(TOP)/cases/paths.txt)
 	@for fault in "u_lane4-u_lane5 is" "out of the frozen order" "supply pins on no net" \
-	              "central_channel: 1 of" "chain .* stops" "cells not to use"; do \
+	              "central_channel: 1 of" "chain .* stops" "cells not to use" \
+	              "spares register_block: 0 of 3"; do \
 	    grep -q "FAULT.*$$fault" $(TOP)/cases/report.txt || { echo "place-top-cases: no fault '$$fault'"; exit 1; }; \
 	done
 	@grep FAULT $(TOP)/cases/report.txt

@@ -21,9 +21,10 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--chains', required=True, help='chain report of the good DEF')
     parser.add_argument('--chain', type=int, default=1)
-    parser.add_argument('--mode', choices=('cut', 'hold'), required=True,
+    parser.add_argument('--mode', choices=('cut', 'hold', 'spare'), required=True,
                         help='cut: the SI pin of a middle cell is left open; '
-                             'hold: its SE pin is tied low, so it captures D in shift')
+                             'hold: its SE pin is tied low, so it captures D in shift; '
+                             'spare: a spare flop is spliced in ahead of it')
     parser.add_argument('-o', '--output', required=True)
     arguments = parser.parse_args()
 
@@ -45,9 +46,27 @@ def main():
     victim = cells[len(cells) // 2]
     raw = components[victim]
 
-    pin = 'SI' if arguments.mode == 'cut' else 'SE'
+    pin = 'SE' if arguments.mode == 'hold' else 'SI'
     terminal = re.compile(r'\(\s*' + re.escape(raw) + r'\s+' + pin + r'\s*\)')
-    text, count = terminal.subn('', text)
+    spare = None
+    if arguments.mode == 'spare':
+        spares = sorted(name for name in components if re.match(r'^spare_\S*_flop0$', name))
+        if not spares:
+            print('break_chain: no spare flop', file=sys.stderr)
+            return 1
+        spare = components[spares[0]]
+        tie = re.compile(r'\(\s*' + re.escape(spare) + r'\s+SI\s*\)')
+        text, count = tie.subn('', text)
+        if count != 1:
+            print(f'break_chain: {count} connections of {spares[0]} SI', file=sys.stderr)
+            return 1
+        text, count = terminal.subn(f'( {spare} SI )', text)
+        text = re.sub(r'^NETS (\d+) ;',
+                      lambda match: f'NETS {int(match.group(1)) + 1} ;', text, flags=re.MULTILINE)
+        text = text.replace('END NETS',
+                            f'    - scan_break_spare ( {spare} QN ) ( {raw} SI ) + USE SIGNAL ;\nEND NETS', 1)
+    else:
+        text, count = terminal.subn('', text)
     if count != 1:
         print(f'break_chain: {count} connections of {victim} {pin}', file=sys.stderr)
         return 1
@@ -65,7 +84,8 @@ def main():
     with open(arguments.output, 'w') as handle:
         handle.write(text)
     print(f'break_chain: chain {arguments.chain}, cell {len(cells) // 2 + 1} of {len(cells)} '
-          f'({victim}): {"SI left open" if arguments.mode == "cut" else "SE tied low"}')
+          f'({victim}): ' + {'cut': 'SI left open', 'hold': 'SE tied low',
+                             'spare': f'spare flop {spare} spliced in ahead'}[arguments.mode])
     return 0
 
 

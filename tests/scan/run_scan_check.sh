@@ -161,7 +161,7 @@ for level in $levels; do
     record "$level good netlist for the cases" no
     continue
   fi
-  for case_mode in cut hold; do
+  for case_mode in cut hold spare; do
     case_name=$level-chain1-$case_mode
     mkdir -p "$build/cases"
     if ! "$python" "$root/tests/scan/break_chain.py" --def "$def" --chains "$build/$level/chains.json" \

@@ -365,13 +365,19 @@ def trace_chains(design, library, scan_in, scan_out):
                 faults.append(f'chain {index}: {step} has no output net')
                 break
 
-    missed = [name for name in scan_cells if name not in on_chain]
+    # Spare flops wait unused for a metal change, with D, SI and SE tied low,
+    # and stay off the chains
+    spares = [name for name in scan_cells if name.lstrip('\\').startswith('spare_')]
+    missed = [name for name in scan_cells if name not in on_chain and name not in spares]
     if missed:
         faults.append(f'{len(missed)} scan cells on no chain, first {missed[0]}')
+    chained_spares = [name for name in spares if name in on_chain]
+    if chained_spares:
+        faults.append(f'{len(chained_spares)} spare flops on a chain, first {chained_spares[0]}')
     if plain_flops:
         faults.append(f'{len(plain_flops)} flip-flops without scan, first {plain_flops[0]}')
-    return {'chains': chains, 'scan_cells': len(scan_cells), 'plain_flops': len(plain_flops),
-            'faults': faults}
+    return {'chains': chains, 'scan_cells': len(scan_cells), 'spare_flops': len(spares),
+            'plain_flops': len(plain_flops), 'faults': faults}
 
 
 # ============================================================================
@@ -417,7 +423,8 @@ def main():
 
     with open(arguments.chains, 'w') as handle:
         json.dump(report, handle, indent=2)
-    print(f'scan_netlist: {report["scan_cells"]} scan cells, {report["plain_flops"]} flops without scan')
+    print(f'scan_netlist: {report["scan_cells"]} scan cells, {report["spare_flops"]} of them spare and off '
+          f'the chains, {report["plain_flops"]} flops without scan')
     for chain in report['chains']:
         print(f'scan_netlist: chain {chain["index"]}: {chain["length"]} cells to {chain["scan_out"]}, '
               f'{"inverting" if chain["invert"] else "not inverting"}')
