@@ -101,6 +101,16 @@ Mutants, all and control   93.3% and 95%           90% and 85%
 DRC stock markers          14,166 (not judged)     559,485 (not judged)
 =========================  ======================  ======================
 
+The area column of the run table now holds standard-cell area as sign-off's
+``cell_area_um2`` counts it, without the SRAMs, the lane blocks and the tap,
+fill and decap cells. The lane's rows before run 015 held that area with the
+four banks' 2,809 um2 added, and they now take the standard-cell area of
+their records. In like terms the lane went from 8,124 um2 after the ECO of
+run 009 to 8,065 um2. The top's rows always held this measure, and its fall
+from 3,869 to 3,759 um2 since run 012 comes from fewer hold buffers after the
+changes of run 014 (2,495 against 4,452 at global route), not from a change
+of count.
+
 5 Own Checks
 ============
 

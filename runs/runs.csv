@@ -1,14 +1,14 @@
-run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-001,mce_lane,synthesis,-0.088,-3.290,,,,10040,52127,first synthesis; ideal clocks and fan-out wires; sets the floorplan
-002,mce_lane,synthesis,-0.071,-4.216,,,,9747,50064,RTL update; layout estimate meets 1.25 ns with 6 ps
-003,mce_lane,placement,0.000,0.000,,0.099,,10624,55647,detailed placement; worst slack +27.5 ps ideal clocks; overflow is placement density
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+001,mce_lane,synthesis,-0.088,-3.290,,,,7289,52127,first synthesis; ideal clocks and fan-out wires; sets the floorplan
+002,mce_lane,synthesis,-0.071,-4.216,,,,6995,50064,RTL update; layout estimate meets 1.25 ns with 6 ps
+003,mce_lane,placement,0.000,0.000,,0.099,,7815,55647,detailed placement; worst slack +27.5 ps ideal clocks; overflow is placement density
 004,mce_top,placement,0.0575,0.000,0.004,,,,22318,placed with the routed lane's views; hold at the fast corner before repair; estimated drop 1.75% VDD
-007,mce_lane,sign-off,0.000,0.000,0.009,362,0,10943,56943,clock tree to GDS with the M4 ring grid; sign-off run 1 setup +33.0 ps; overflow counts the 25% reserve only
-008,mce_lane,sign-off,0.000,0.000,0.011,374,0,10958,56865,M4 straps between the rails; sign-off run 2 setup +30.0 ps; IR drop 0.34% at 29 mW
-009,mce_lane,clock tree,0.000,0.000,0.015,,,10923,56147,hold repair of missed ends only; flow estimate on placement wires; setup +59.3 ps
-009,mce_lane,global route,0.000,0.000,0.015,481,,10932,56304,flow estimate on global routes; setup +17.7 ps; overflow counts the 25% reserve only
-009,mce_lane,sign-off,0.000,0.000,0.010,,0,10932,56304,sign-off run 3 before the ECO; setup +56.3 ps
-009,mce_lane,eco,0.000,0.000,0.012,,0,10933,56308,4 hold buffers on sign-off parasitics; sign-off run 4 setup +56.3 ps; IR drop 0.34%
+007,mce_lane,sign-off,0.000,0.000,0.009,362,0,8134,56943,clock tree to GDS with the M4 ring grid; sign-off run 1 setup +33.0 ps; overflow counts the 25% reserve only
+008,mce_lane,sign-off,0.000,0.000,0.011,374,0,8149,56865,M4 straps between the rails; sign-off run 2 setup +30.0 ps; IR drop 0.34% at 29 mW
+009,mce_lane,clock tree,0.000,0.000,0.015,,,8114,56147,hold repair of missed ends only; flow estimate on placement wires; setup +59.3 ps
+009,mce_lane,global route,0.000,0.000,0.015,481,,8123,56304,flow estimate on global routes; setup +17.7 ps; overflow counts the 25% reserve only
+009,mce_lane,sign-off,0.000,0.000,0.010,,0,8123,56304,sign-off run 3 before the ECO; setup +56.3 ps
+009,mce_lane,eco,0.000,0.000,0.012,,0,8124,56308,4 hold buffers on sign-off parasitics; sign-off run 4 setup +56.3 ps; IR drop 0.34%
 005,mce_top,clock tree,0.0464,0.000,0.015,,,3618,24625,flow estimate on placement wires; lanes within 22 ps of the top registers' mean clock arrival
 005,mce_top,global route,0.0470,0.000,0.015,1147,,3748,26839,flow estimate on global routes; overflow counts the 25% reserve only (1405 before repair)
 006,mce_top,detailed route,0.0239,0.000,0.009,,0,3748,26839,sign-off run 3 before repair; 46 pins over the slew limit
@@ -20,8 +20,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 012,mce_top,eco,0.0133,0.000,0.0153,,0,,,round 2 (1 sized; 1 wide); sign-off run 6 leaves 2 pins over
 012,mce_top,sign-off,0.0134,0.000,0.0153,,0,3869,29569,round 3 (2 sized; 1 wide); whole run SIGNOFF PASS; DRC and LVS pass; flat setup +42.0 ps; hold +10.1 ps
 013,both,correlation,,,,,,,,flow parasitics against sign-off extraction on the layouts of runs 010 and 012; fitted wire values per level; no layout built
-014,mce_top,global route,0.0465,0.000,-0.0016,,,3761,26527,from run 012's placement: fitted wire values, hold repair on missed ends only, 40% slew margin; 2495 hold buffers (4452 before)
+014,mce_top,global route,0.0465,0.000,-0.0016,,,3761,26527,"from run 012's placement: fitted wire values, hold repair on missed ends only, 40% slew margin; 2495 hold buffers (4452 before)"
 015,mce_lane,sign-off,0.0305,0.000,0.0124,,0,8065,55737,make signoff from a clean checkout (372768a); release whole run SIGNOFF PASS; judge before repair +29.8 ps; drop 0.34%
-015,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,same run; rounds 91/7/3/0 slew pins, 46 hold buffers in round 1; release whole run SIGNOFF PASS; drop 1.74%; flat hold -15.7 ps at scan_in ports (pending)
+015,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,"same run; rounds 91/7/3/0 slew pins, 46 hold buffers in round 1; release whole run SIGNOFF PASS; drop 1.74%; flat hold -15.7 ps at scan_in ports (pending)"
 016,mce_lane,sign-off,0.0305,0.000,0.0124,,0,8065,55737,make signoff from a clean checkout (954dcef); layouts as run 015; release whole run SIGNOFF PASS; record 18/18
-016,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,same run; layouts as run 015; release whole run SIGNOFF PASS; record 19/19; flat setup +11.0 ps, hold +16.2 ps (SS) +5.9 ps (FF) against the top's own port reference
+016,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,"same run; layouts as run 015; release whole run SIGNOFF PASS; record 19/19; flat setup +11.0 ps, hold +16.2 ps (SS) +5.9 ps (FF) against the top's own port reference"
