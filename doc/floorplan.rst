@@ -344,14 +344,109 @@ way, with chains 2k and 2k+1 passing through lane k and chain 16 holding the
 ``reg_clk`` flops. A synchronizer's first stage feeds only its own second
 stage, in shift as in function, so no chain ends on one.
 
-8 Checks
+8 Spare and Decap Cells
+=======================
+
+8.1 Spare groups
+----------------
+
+A change after tape-out is to be made in metal only, so each level carries
+groups of spare cells from the restricted library. The expected changes set
+the mix: a gate in a control path, a changed reset value (the registers reset
+synchronously through a gate ahead of D, which an OR or NAND with an inverter
+can replace), one more register bit with its enable, and a buffered hold fix.
+One group serves one such change. The kit has no 2:1 mux, so the AO22 with
+one of the group's inverters builds one. The group is listed in the following
+table, with the areas of the kit's LEF.
+
+================  ========================  =====  ===========
+Role              Cell                      Count  Area (um2)
+================  ========================  =====  ===========
+Tie low and high  ``TIELOx1``, ``TIEHIx1``  2      0.087
+Inverter          ``INVx2``                 2      0.117
+Buffer            ``BUFx2``                 1      0.073
+Hold delay        ``HB1xp67``               1      0.058
+Two-input gates   ``NAND2x1``, ``NOR2x1``,  4      0.350
+                  ``AND2x2``, ``OR2x2``
+Exclusive OR      ``XOR2x1``                1      0.175
+AND-OR, OR-AND    ``AO21x1``, ``AO22x1``,   4      0.466
+                  ``OA21x2``, ``OA22x2``
+Scan flip-flop    ``SDFHx1`` (RVT)          2      0.729
+Group                                       17     2.056
+================  ========================  =====  ===========
+
+The gates are LVT, the primary flavour, and the flip-flops are the RVT scan
+cell that every register of the design uses. The gates' inputs are split
+between the two tie cells, and each flop takes D, SI and SE from the tie-low
+cell. The gates and ties are dont_touch, so that no repair resizes or removes
+them. The flops are not, since the tree builder stops on a dont_touch sink.
+
+The flops hang on the clock tree, on ``core_clk`` or, near the register
+block, on ``reg_clk``. A metal-only change cannot rebalance the tree, so a
+flop that took its clock from a nearby leaf only at the change would see
+that leaf's arrival and load a leaf whose slew was closed without it. On the
+tree, a spare flop is balanced with its neighbours and costs one clock pin.
+The spare flops are on no scan chain: they hold a constant, and a change
+that uses one stitches it in with the logic it joins.
+
+The number of groups follows from how far a spare may sit from the logic it
+joins. A spare that is d um away adds about 2d um of wire to the path, which
+at the flow's 0.158 fF/um and 25 ohm/um loads an ``INVx2`` at SS by 0.32 fF
+and about 0.8 ps for each um of d. The lane keeps 30 ps of setup slack
+(section 6.3 and its sign-off), so a spare within about 16 um costs at most
+half of it. The lane's groups stand on a 6 x 12 grid of 16.5 x 16.3 um over
+its core, which brings every point within 16.4 um (Manhattan) of a group,
+and the ten points whose group would touch a bank's 1 um halo or a hold-buffer
+strip are left out. That gives 42 groups south of the banks, over the
+sequencer, the FMA pipes and the function unit, and 20 between the bank
+columns. At the top, whose register paths keep about 60 ps, the groups
+stand where its logic is: three along the diagonal of the ``reg_clk``
+flops' box at the register block, twelve spread over the south strip east of
+it, in the free rows below the strip's region, and twelve over the central
+channel, alternating between the free rows below and above its region. The
+figures are given in the following table.
+
+===========  ======  =====  =============  ===============  ===================
+Level        Groups  Cells  Area (um2)     Share of cells   Farthest logic
+===========  ======  =====  =============  ===============  ===================
+``mce_lane`` 62      1,054  127.5          1.6%             16.4 um
+``mce_top``  27      459    55.5           1.5%             about 37 um
+===========  ======  =====  =============  ===============  ===================
+
+The groups are created after global placement by
+``flow/mce_lane/spares.tcl`` and ``flow/mce_top/spares.tcl``, which find the
+core, the banks or lanes, the blockages, the regions and the logic's extent
+by query, and by ``flow/spare_cells.tcl``, which builds one group. Every
+spare cell is named ``spare_<place>_<index>_<role>``, so that a change script
+finds them by name.
+
+8.2 Decap cells
+---------------
+
+Decap cells go into the rows before detailed routing (``flow/decap.tcl``),
+never after it, in the room that the spares and the repairs leave. Each gap
+of a row keeps four sites free at either end, for the buffers of a later
+repair and for pin access beside its neighbours, and its middle takes the
+widest ``DECAPx10`` to ``DECAPx1`` cells that fit. A gap takes the flavour of
+its neighbours, and a gap between two flavours gets none. Fill closes the rows
+after routing, and the repairs on the routed database remove and replace only
+the fill. The kit gives no capacitance for its decap cells: they have no
+Liberty view, and their LEF gives only their size and supply pins. Their
+number and area are recorded for each level, and their capacitance is not.
+
+9 Checks
 ========
 
 ``scripts/floorplan_check.py`` holds the placed lane and its settings to the
 targets of this document: utilization, bank places, orientations and
 keep-outs, the hold-buffer strips, pin edge, layers and order, the clock pin,
-the supply pins, the four chains and their balance, and the routing layers.
-It reads the placed DEF, the flow's settings and the synthesized netlist, and
-fails on any miss. ``tests/cases/floorplan_bad_lane.def`` breaks every target
-and must fail it, as ``tests/cases/audit_removed_cells.v`` must fail the cell
-audit.
+the supply pins, the four chains and their balance, the spare groups of
+section 8.1 in each region, and the routing layers. It reads the placed DEF,
+the flow's settings and the synthesized netlist, and fails on any miss.
+``tests/cases/floorplan_bad_lane.def`` breaks every target and must fail it,
+as ``tests/cases/audit_removed_cells.v`` must fail the cell audit. The placed
+lane without the groups of the two northern grid rows must fail the spare
+count of the bank channel alone. At the top, the placement report counts the
+spare groups of each place, and a placed top without the register block's
+groups must report that fault among the others. The cell audit counts the
+spare and decap cells apart.

@@ -77,6 +77,7 @@ for {set row 0} {$row < $rows} {incr row} {
     }
 }
 
+global_connect
 if {[spare_groups_placed spare_] != $placed} {
     utl::error FLW 984 "spare groups incomplete"
 }

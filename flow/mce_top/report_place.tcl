@@ -180,9 +180,14 @@ foreach net {VDD VSS} {
 # Cells not to use
 # ----------------------------------------------------------------------------
 
+# Spare cells are placed by name and their masters are held by the spare
+# check below, the delay cell among them
 set barred 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     foreach pattern $::env(DONT_USE_CELLS) {
         # Scan and clock-gate cells come from the swap and the RTL only
         if {[string match $pattern $master] && ![string match {SDF*} $pattern] && ![string match {ICG*} $pattern]} {

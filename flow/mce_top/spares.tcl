@@ -154,6 +154,7 @@ foreach x [spread $x1 $x2 $channel_groups] {
 }
 
 set expected [expr {$strip_groups + $channel_groups + $register_groups}]
+global_connect
 if {[spare_groups_placed spare_] != $expected} {
     utl::error FLW 984 "spare groups incomplete"
 }
