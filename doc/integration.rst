@@ -339,6 +339,43 @@ SRAM power in the drop analysis             1.8 mW each, 32 SRAMs           assu
 The engine's power is almost all the lanes'. The top counts each lane with
 the power of the lane's own sign-off run.
 
+8 Spare and Decap Cells
+=======================
+
+8.1 Spare groups
+----------------
+
+Both levels carry groups of spare cells for a change made in metal only.
+Every group holds the same 17 cells: a tie-low and a tie-high cell, two
+``INVx2``, a ``BUFx2``, an ``HB1xp67`` delay cell, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AO21x1``, ``AO22x1``, ``OA21x2``,
+``OA22x2`` (all LVT) and two RVT ``SDFHx1`` scan flip-flops. The gates'
+inputs are tied and their outputs open, and each flip-flop takes D, SI and
+SE from the tie-low cell and its clock from the clock tree. No spare
+flip-flop is on a scan chain. Every spare cell is named
+``spare_<place>_<index>_<role>``, and the tie nets
+``spare_<place>_<index>_lo`` and ``_hi``. The groups are listed by place in
+the following table, for a change made at chip level.
+
+============  ====================  ======  ===============  ==============================
+Level         Place                 Groups  Flip-flop clock  Position
+============  ====================  ======  ===============  ==============================
+``mce_lane``  south of the banks    42      ``core_clk``     7 grid rows of 6, pitch 16.5 x
+                                                             16.3 um, from (8.8, 8.7) um
+``mce_lane``  between the banks     20      ``core_clk``     5 grid rows of 4 columns
+``mce_top``   register block        3       ``reg_clk``      beside the ``reg_clk`` flops,
+                                                             west end of the south strip
+``mce_top``   south strip           12      ``core_clk``     spread from the register block
+                                                             to the strip's east end, below
+                                                             its row registers
+``mce_top``   central channel       12      ``core_clk``     spread over the channel, in the
+                                                             free rows below and above its
+                                                             row registers
+============  ====================  ======  ===============  ==============================
+
+Each of the eight lanes holds its own 62 groups, so the engine holds 523
+groups, 8,891 cells.
+
 8 Hand-off Views
 ================
 

@@ -57,10 +57,16 @@ $member setLocation $x 5400
 
 [dict get $victims barred] swapMaster [$db findMaster INVxp67_ASAP7_75t_R]
 
-# The register block's spare groups removed
+# The register block's spare groups removed, dont_touch cleared first
 set spares 0
+foreach net [$block getNets] {
+    if {[string match spare_register_block_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match spare_register_block_* [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr spares
     }
