@@ -16,6 +16,10 @@ PNR_THREADS   ?= 8
 export PNR_CTS_ARGS  = -max_skew 40
 export PNR_HOLD_ARGS = -hold_missed_only
 
+# Timer settings that flat timing sources, so that it times gates as
+# sign-off does
+export PNR_TIMER_SETTINGS = $(CURDIR)/tools/pnr_timer_settings.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
