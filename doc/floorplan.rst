@@ -406,12 +406,15 @@ it, in the free rows below the strip's region, and twelve over the central
 channel, alternating between the free rows below and above its region. The
 figures are given in the following table.
 
-===========  ======  =====  =============  ===============  ===================
-Level        Groups  Cells  Area (um2)     Share of cells   Farthest logic
-===========  ======  =====  =============  ===============  ===================
-``mce_lane`` 62      1,054  127.5          1.6%             16.4 um
-``mce_top``  27      459    55.5           1.5%             about 37 um
-===========  ======  =====  =============  ===============  ===================
+============  ======  =====  ==========  ==============  ==============
+Level         Groups  Cells  Area (um2)  Share of cells  Farthest logic
+============  ======  =====  ==========  ==============  ==============
+``mce_lane``  62      1,054  127.5       1.55%           16.4 um
+``mce_top``   27      459    55.5        1.41%           about 37 um
+============  ======  =====  ==========  ==============  ==============
+
+The share is of each level's final standard-cell area (8,210 and 3,940 um2,
+run 017), spares included.
 
 The groups are created after global placement by
 ``flow/mce_lane/spares.tcl`` and ``flow/mce_top/spares.tcl``, which find the

@@ -24,8 +24,8 @@ and Clocking.
 Every measured figure names the run that produced it. The final layouts of
 both levels are those of run 015, built by ``make signoff`` from a clean
 checkout. The measured figures
-are kept in the tables of sections 2, 3.2, 6 and 7 and in the list of
-section 9, and section 10 names the report or target that renews each of
+are kept in the tables of sections 2, 3.2, 6, 7 and 8 and in the list of
+section 10, and section 11 names the report or target that renews each of
 them after a rebuild.
 
 2 Outline and Pins
@@ -376,7 +376,28 @@ Level         Place                 Groups  Flip-flop clock  Position
 Each of the eight lanes holds its own 62 groups, so the engine holds 523
 groups, 8,891 cells.
 
-8 Hand-off Views
+8.2 Decap cells
+---------------
+
+Decap cells stand in the rows of both levels, placed before detailed
+routing in the middle of each gap, with four sites left free at either end
+of the gap. They are listed in the following table. The kit gives no
+capacitance for its decap cells (no Liberty view, and only size and supply
+pins in the LEF), so the capacitance that they add to VDD and VSS is not
+known here.
+
+============  =======  ==========  ========================  =====
+Level         Cells    Area (um2)  Share of free row area    Run
+============  =======  ==========  ========================  =====
+``mce_lane``  10,441   1,956.0     24%                       017
+``mce_top``   23,649   6,674.4     56%                       017
+Engine        107,177  22,322      the top and eight lanes   017
+============  =======  ==========  ========================  =====
+
+The top's share is larger because the south strip and the central channel
+have more free rows than the lanes.
+
+9 Hand-off Views
 ================
 
 The views are written from the final layouts that ``make signoff`` leaves,
@@ -413,8 +434,8 @@ The rule stops unless the top's GDS places ``mce_lane`` 8 times, drawn
 exactly as in the lane's final GDS, and unless the lane's timing views were
 written from the final lane database. None of these files is committed.
 
-9 Not Run or Estimated
-======================
+10 Not Run or Estimated
+=======================
 
 The following checks were not run in full, and the following figures rest on
 estimates.
@@ -443,7 +464,7 @@ estimates.
   against the goal of 666 from 4-step jobs (694.6 in long jobs, Magdalena-MCE
   Verification, section 2.5).
 
-10 Sources of the Figures
+11 Sources of the Figures
 =========================
 
 The measured figures come from the scripts and reports listed in the
@@ -460,7 +481,7 @@ Scan chains (6)           ``build/scan-final-top.log``                  ``make s
 Power and drop (7)        ``build/signoff/mce_top/report.json``,        whole sign-off runs
                           ``build/signoff/mce_lane/report.json``,
                           ``runs/signoff.csv``
-DRC sample (9)            notes of the same reports                    whole sign-off runs
+DRC sample (10)            notes of the same reports                    whole sign-off runs
 ========================  ===========================================  ===============================
 
 ``make clock-insertion`` reads the final top from ``TOP_FINAL_RESULTS`` and

@@ -290,7 +290,12 @@ caught.
 
 ``bash tests/scan/run_scan_check.sh lane`` shifts patterns through the
 stitched scan chains of the placed lane and compares what comes out, and
-cases with a broken chain must fail.
+cases with a broken chain must fail. The spare flip-flops of both levels
+hold D, SI and SE low and are on no chain. The check counts them apart and
+fails when a scan cell that is not a spare is left off the chains, or when a
+spare is on one. Three cases are made from the good netlist and must fail:
+chain 1 with one SI left open, with one SE tied low, and with a spare
+flip-flop spliced in ahead of one cell.
 
 6 Mutants
 =========
