@@ -16,9 +16,10 @@ PNR_THREADS   ?= 8
 export PNR_CTS_ARGS  = -max_skew 40
 export PNR_HOLD_ARGS = -hold_missed_only
 
-# Timer settings that flat timing sources, so that it times gates as
-# sign-off does
+# Flat timing runs flow/flat_timing.tcl behind the timer settings, so that
+# it times gates as sign-off does. The flow's script stays free of them.
 export PNR_TIMER_SETTINGS = $(CURDIR)/tools/pnr_timer_settings.tcl
+PNR_FLAT_TIMING = tools/pnr_flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
