@@ -7,7 +7,6 @@
 set corner $::env(FLAT_CORNER)
 set mode   $::env(SIGNOFF_MODE)
 set_thread_count 4
-source $::env(PNR_TIMER_SETTINGS)
 
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib

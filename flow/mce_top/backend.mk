@@ -163,7 +163,7 @@ define flat_run
 	    LANE_NETLIST=$(LANE_FINAL_RESULTS)/6_final.v LANE_SPEF=$(LANE_FINAL_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(FLAT_TIMING)/$(1)_$(2).txt PATHS_FILE=$(FLAT_TIMING)/$(1)_$(2)_paths.txt \
 	    REFERENCE_FILE=$(FLAT_TIMING)/$(1)_$(2)_reference.txt \
-	    $(call pnr_script,flow/flat_timing.tcl,$(FLAT_TIMING)/$(1)_$(2).log)
+	    $(call pnr_script,$(PNR_FLAT_TIMING),$(FLAT_TIMING)/$(1)_$(2).log)
 	@test "$$(grep -c -w -e core_clk -e reg_clk $(FLAT_TIMING)/$(1)_$(2)_reference.txt)" = 2 \
 	    || (echo "flat-timing: the SDC did not take the port reference of both clocks in $(1) $(2)"; false)
 
