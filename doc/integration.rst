@@ -22,8 +22,8 @@ the Magdalena-MCE Interface, and the floorplan in the Magdalena-MCE Floorplan
 and Clocking.
 
 Every measured figure names the run that produced it. The final layouts of
-both levels are those of run 015, built by ``make signoff`` from a clean
-checkout. The measured figures
+both levels are those of run 017, built by ``make signoff`` from a clean
+checkout with the spare and decap cells of section 8. The measured figures
 are kept in the tables of sections 2, 3.2, 6, 7 and 8 and in the list of
 section 10, and section 11 names the report or target that renews each of
 them after a rebuild.
@@ -65,7 +65,7 @@ adapter, with ``core_clk`` and ``core_rst_n`` in the two middle slots. They
 are on M3, each 0.018 x 0.038 um, on the 0.036 um M3 track grid, at a step of
 1.080 or 1.116 um. The stream order is frozen by the interface. The groups
 are listed from west to east in the following table, with the pin centres
-read from the final DEF of run 015 (the pins are frozen since run 012).
+read from the final DEF of run 017 (the pins are frozen since run 012).
 
 ====================================  =====  ========================
 Ports, west to east                   Pins   x of the first and last
@@ -140,7 +140,7 @@ every scan flop and the resets end at their synchronizers, so neither marks
 a port register.
 
 The figures are measured by ``make clock-insertion`` on the final layouts
-of run 015, with the lanes flat, the parasitics of each level's
+of run 017, with the lanes flat, the parasitics of each level's
 sign-off run, the clock ports driven by ``BUFx4`` as in the constraints, the
 5% early and late derates, and propagated clocks in ``func``. They are listed
 in the following table, in ps. Min, mean, max and spread are of the midway
@@ -149,37 +149,40 @@ figures, early and late are means.
 =============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
 Clock          Corner  Registers       Count   Min    Mean   Max    Spread  Early  Late
 =============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
-``core_clk``   SS      port            389     462.1  468.6  480.7  18.5    434.9  502.3
-``core_clk``   SS      scan ports      32      432.9  455.4  486.8  54.0    422.9  488.0
-``core_clk``   SS      top             4,235   459.7  478.0  514.3  54.5    443.4  512.7
-``core_clk``   SS      all             65,243  424.1  443.4  514.3  90.2    410.1  476.6
-``core_clk``   FF      port            389     275.2  284.0  293.9  18.7    264.7  303.2
-``core_clk``   FF      scan ports      32      265.2  281.0  297.4  32.2    262.0  299.9
-``core_clk``   FF      top             4,235   271.5  292.0  330.3  58.8    272.1  312.0
-``core_clk``   FF      all             65,243  258.2  277.6  330.3  72.1    258.2  297.0
-``reg_clk``    SS      port            51      116.6  117.3  118.0  1.3     108.3  126.4
-``reg_clk``    SS      scan ports      2       117.0  119.3  121.6  4.6     110.4  128.2
-``reg_clk``    SS      all             89      116.6  117.7  121.6  5.0     108.4  126.9
-``reg_clk``    FF      port            51      74.4   75.1   75.8   1.5     69.6   80.6
-``reg_clk``    FF      scan ports      2       74.8   76.8   78.9   4.1     71.5   82.2
-``reg_clk``    FF      all             89      74.3   75.6   78.9   4.6     70.0   81.2
+``core_clk``   SS      port            389     466.5  475.6  486.2  19.7    442.0  509.2
+``core_clk``   SS      scan ports      32      448.6  468.1  487.7  39.1    434.8  501.5
+``core_clk``   SS      top             4,283   465.4  499.4  589.4  124.0   463.8  535.1
+``core_clk``   SS      all             66,283  445.2  462.3  589.4  144.2   428.1  496.5
+``core_clk``   FF      port            389     278.0  285.1  293.9  15.9    266.3  304.0
+``core_clk``   FF      scan ports      32      279.4  290.1  303.3  23.9    270.5  309.7
+``core_clk``   FF      top             4,283   277.5  305.9  388.4  111.0   285.3  326.5
+``core_clk``   FF      all             66,283  270.9  291.6  388.4  117.5   271.3  311.9
+``reg_clk``    SS      port            51      122.3  123.0  123.4  1.1     113.8  132.2
+``reg_clk``    SS      scan ports      2       123.1  124.3  125.5  2.4     115.2  133.3
+``reg_clk``    SS      all             95      122.3  123.7  125.6  3.3     114.5  132.9
+``reg_clk``    FF      port            51      77.6   78.4   78.8   1.2     72.9   83.9
+``reg_clk``    FF      scan ports      2       78.6   81.6   84.6   6.0     76.0   87.2
+``reg_clk``    FF      all             95      77.6   79.2   84.8   7.1     73.7   84.8
 =============  ======  ==============  ======  =====  =====  =====  ======  =====  =====
 
-The ``top`` rows count the top's own registers and the ``all`` rows add the
-lanes' registers. Every ``reg_clk`` register is in the top. The chip's tree
+The ``top`` rows count the top's own registers, the 54 spare flip-flops
+among them, and the ``all`` rows add the lanes' registers. Every ``reg_clk``
+register is in the top. The latest top registers arrive 90 ps after the
+mean, 75 ps later than in release 1.1 (514.3 ps at SS), and which registers
+they are was not analysed. The chip's tree
 should take each clock pin as a sink whose own insertion is the port mean of
 its corner, so that the chip's registers on the streams and the register
 port are balanced against the engine's port registers.
 
 The port budgets of section 5 are placed at the mean arrival of the top's
 own registers, which sign-off takes as its reference. In the sign-off run of
-run 015 that reference is 478.0 ps at SS and 292.0 ps at FF for
-``core_clk``, and 117.7 ps at SS and 75.6 ps at FF for ``reg_clk``, the
-means of the ``top`` and ``all`` rows above. The port registers' mean lies below it, as the
+run 017 that reference is 499.4 ps at SS and 305.9 ps at FF for
+``core_clk``, and 123.7 ps at SS and 79.2 ps at FF for ``reg_clk``, the
+means of the ``top`` rows above. The port registers' mean lies below it, as the
 table shows. The flat timing of both final netlists takes the same
 reference, the register nearest the mean of the top's own registers, and
-not the mean of the ``all`` rows, which the lanes' registers pull 35 ps
-earlier at SS (run 016).
+not the mean of the ``all`` rows, which the lanes' registers pull 37 ps
+earlier at SS (run 017).
 
 4 Resets
 ========
@@ -287,14 +290,15 @@ or 1) runs from ``scan_in[2k + j]`` through its share of the top's
 ``core_clk`` flops and then lane k's chains 2j and 2j + 1 to
 ``scan_out[2k + j]``. Chain 16 holds the 89 ``reg_clk`` flops. The scan flop
 (``SDFH``) has only an inverting output, so every stage inverts the shifted
-data. The chains are listed in the following table, as the shift simulation
-of the final netlists of run 015 counted them.
+data. The spare flip-flops of section 8 are on no chain. The chains are
+listed in the following table, as the shift simulation of the final
+netlists of run 017 counted them.
 
 ===================================  ==============  ======  ===========
 Chains                               Clock           Cells   Output
 ===================================  ==============  ======  ===========
-0, 4, 6, 9, 10                       ``core_clk``    4,075   inverted
-1, 2, 3, 5, 7, 8, 11 to 15           ``core_clk``    4,076   true
+0, 5, 6, 9, 10                       ``core_clk``    4,075   inverted
+1 to 4, 7, 8, 11 to 15               ``core_clk``    4,076   true
 16                                   ``reg_clk``     89      inverted
 Lane chains 0 and 2, in every lane   ``core_clk``    1,905   inverted
 Lane chains 1 and 3, in every lane   ``core_clk``    1,906   true
@@ -325,14 +329,14 @@ in the following table.
 ==========================================  ==============================  =========
 Item                                        Value                           Run
 ==========================================  ==============================  =========
-Bump pins on M9                             113 VDD, 112 VSS                015
-Power of the engine, workload, TT           230.1 mW                        015
-Power of one lane, workload, TT             28.5 mW                         015
-Current for each rail                       328.7 mA                        015
-Current for each bump                       2.91 mA VDD, 2.93 mA VSS        015
-Static drop, top, VDD                       1.74%, 12.1 mV                  015
-Static drop, top, VSS                       1.19%, 8.3 mV                   015
-Static drop, lane, VDD and VSS              0.34%, 2.35 mV                  015
+Bump pins on M9                             113 VDD, 112 VSS                017
+Power of the engine, workload, TT           233.4 mW                        017
+Power of one lane, workload, TT             28.9 mW                         017
+Current for each rail                       333.4 mA                        017
+Current for each bump                       2.95 mA VDD, 2.98 mA VSS        017
+Static drop, top, VDD                       1.76%, 12.3 mV                  017
+Static drop, top, VSS                       1.20%, 8.4 mV                   017
+Static drop, lane, VDD and VSS              0.30%, 2.09 and 2.13 mV         017
 SRAM power in the drop analysis             1.8 mW each, 32 SRAMs           assumed
 ==========================================  ==============================  =========
 
@@ -442,7 +446,7 @@ estimates.
 
 * The DRC of sign-off ran on a sample of windows, 388 of the top's 1,936 and
   44 of the lane's 220. Markers in rules that the kit's stock blocks break
-  too are not judged (559,485 at the top, 14,166 in the lane, run 015). The SRAM is a
+  too are not judged (548,413 at the top, 14,457 in the lane, run 017). The SRAM is a
   black box in the lane's DRC, taken as its LEF pins.
 * The SRAM has a typical timing view only, derated by 10% at every corner.
   Every timing figure through its pins, at SS and FF, is an estimate.
@@ -452,13 +456,14 @@ estimates.
   glitch power is left out. The drop is static, with no dynamic analysis.
 * The flat view of section 3.2 reads the lane's sign-off parasitics, in which
   some nets have several entries that the timer adds together.
-* Flat timing of both final netlists (``make flat-timing``, run 016) meets
-  setup with 11.0 ps and hold with 16.2 ps at SS and 5.9 ps at FF, against
-  the top's own port reference as sign-off takes it (section 3.2). The
-  thinnest hold is ``scan_in[3]`` into the first cell of scan chain 3,
-  which leaves a chip that drives ``scan_in`` no margin beyond the budget
-  at FF. Its flat run reads the flow's SPEF; with sign-off's FF parasitics
-  that end reads 7.9 ps.
+* Flat timing of both final netlists (``make flat-timing``, run 017) meets
+  setup with 25.2 ps and hold with 37.8 ps at SS and 11.1 ps at FF, against
+  the top's own port reference as sign-off takes it (section 3.2). It times
+  the inputs of a gate one by one, as sign-off's timer does; the flow's
+  timer by default takes inputs that carry one signal as switching
+  together, which read one lane path 0.3 ps short. The thinnest hold is the
+  scan shift into ``u_reduce/total_q`` at FF. Its flat run reads the flow's
+  SPEF, which reads the lane's paths 5 to 7 ps slower than sign-off's.
 * The step latency is 85 cycles uncontended in the RTL against the 96-cycle
   requirement, and the bench measures 671 path steps per 1,000 cycles
   against the goal of 666 from 4-step jobs (694.6 in long jobs, Magdalena-MCE

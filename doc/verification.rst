@@ -480,24 +480,27 @@ Place                        Points  Missed                              Propose
 8 Runs of This Revision
 =======================
 
-This revision reads the lanes' error outputs into ``STATUS`` at the top, so
-the top's RTL and the engine testbench changed (sections 2.1 and 2.4), and
-it rebuilt both levels with new wire values and repair settings. Since
-then, the constraints take the port reference through a procedure that the
-flat run defines, and the payoff bench counts past 2^18 with seven new
-fault patches (sections 3 and 6.2). The following ran in run 016, from a
-clean checkout of commit 954dcef by ``make signoff SIGNOFF_RELEASE=1``, as
-they had in run 015 at commit 372768a:
+This revision adds spare and decap cells to both levels, with checks that
+count the spares (section 5), and leaves the RTL, the benches and the
+constraints as they were. The following ran in run 017, from a clean
+checkout of commit 3b45d1d by ``make signoff SIGNOFF_RECORD=1``, with the
+own checks repeated at commit ca2581d on the same build after the fix of
+flat timing's delay model:
 
-* the whole sign-off runs of both levels by the release bars, with the
-  bench, gate-level simulation, coverage and mutants (section 6), which
-  gave the figures of section 6.1 again;
+* the whole sign-off runs of both levels, with the bench, gate-level
+  simulation, coverage and mutants (section 6), which gave the figures of
+  section 6.1 again, recorded and not judged by the release bars;
 * the scan shift simulation through every chain of both final netlists
-  (``make scan-final``);
-* the cell audit of both final netlists (``make audit-final``);
+  (``make scan-final``), with the spare flip-flops off the chains;
+* the cell audit of both final netlists (``make audit-final``), with the
+  spare and decap cells counted apart;
 * flat timing across both levels in both modes (``make flat-timing``),
-  which met setup and hold in run 016 and missed hold at the scan input
-  ports in run 015, before the port reference was reconciled.
+  which met setup and hold at ca2581d and missed setup by 0.3 ps at 3b45d1d
+  under the flow timer's default model of gate inputs.
+
+The scan cases (cut, hold and spare) ran with ``--faults`` on the placed
+lane of run 017, and so did the spare cases of the floorplan checks, all
+caught.
 
 The long-job bench (section 2.5) ran outside them, at commit c32bce2's RTL,
 which the later commits leave unchanged. The four unit-bench runners with

@@ -25,3 +25,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 015,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,"same run; rounds 91/7/3/0 slew pins, 46 hold buffers in round 1; release whole run SIGNOFF PASS; drop 1.74%; flat hold -15.7 ps at scan_in ports (pending)"
 016,mce_lane,sign-off,0.0305,0.000,0.0124,,0,8065,55737,make signoff from a clean checkout (954dcef); layouts as run 015; release whole run SIGNOFF PASS; record 18/18
 016,mce_top,sign-off,0.0635,0.000,0.0073,,0,3759,26121,"same run; layouts as run 015; release whole run SIGNOFF PASS; record 19/19; flat setup +11.0 ps, hold +16.2 ps (SS) +5.9 ps (FF) against the top's own port reference"
+017,mce_lane,sign-off,0.0319,0.000,0.0117,,0,8210,57041,"make signoff SIGNOFF_RECORD=1 from a clean checkout (3b45d1d); 62 spare groups (127.5 um2) and 10,441 decap cells; SIGNOFF PASS, figures recorded; drop 0.30%"
+017,mce_top,sign-off,0.0178,0.000,0.0108,,0,3940,27721,"same run; 27 spare groups (55.5 um2) and 23,649 decap cells; rounds 73/12/1/0 slew pins, 10 hold buffers in round 1; SIGNOFF PASS; flat setup -0.3 ps with the timer's joint gate inputs, +25.2 ps with inputs timed one by one (ca2581d), hold +37.8 (SS) +11.1 (FF)"
