@@ -429,7 +429,8 @@ Parasitics               LEVEL_SS.spef, LEVEL_TT.spef,        one extraction of 
 Constraints              LEVEL_func.sdc, LEVEL_shift.sdc      written at SS from the final database with
                                                               the port budgets against the built tree;
                                                               no file is sourced
-Cell audit               LEVEL_cells.txt                      removed cells by group and SLVT share
+Cell audit               LEVEL_cells.txt                      removed cells by group, SLVT share, spare
+                                                              and decap cells
 Restricted library       library_manifest.txt,                the library script's cell list and the
                          library_removed.txt                  cells it removed
 =======================  ===================================  ==========================================

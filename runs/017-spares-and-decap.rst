@@ -77,7 +77,12 @@ Top judges and rounds 1 to 3           02:04 to 02:55  73, 12, 1 and 0 pins over
 Top whole run, recorded                02:55 to 04:32  SIGNOFF PASS, 30 passed
 Own checks                             04:32 to 04:34  flat timing failed (section 6)
 Second call, own checks and pictures   04:40 to 04:47  all pass, both verdicts SIGNOFF PASS
+Clock insertion and views              04:49 to 04:52  every view of both levels written
 =====================================  ==============  ===========================================
+
+``make clock-insertion`` and ``make views`` then ran on the same build, and
+the integration notes take their figures. The cell audit of the views
+counts the spare and decap cells as section 5 does.
 
 4 Figures
 =========
