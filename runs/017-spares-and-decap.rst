@@ -221,3 +221,8 @@ Why the joint-input model differs between identical lanes was not found.
   script that only the own checks read starts the top again from its tree.
   The fix of section 6 was therefore moved into ``tools/``; the key was not
   changed.
+* ``make test`` on a clean clone of commit e4a49af passed 21 of 21 on an
+  otherwise idle machine in 24 min, over its 20-minute aim (15.2 min at
+  d7105ad). The top's function sign-off (896 s) and the numerics sweeps
+  (1,121 s, started after the lane's placement) lead it; the cause of the
+  growth was not investigated.
