@@ -3,7 +3,9 @@
 # run_num_checks.py   Checks of the numerics reference model
 # ----------------------------------------------------------------------------
 
+import concurrent.futures
 import math
+import multiprocessing
 import random
 import shutil
 import subprocess
@@ -37,7 +39,10 @@ MUTANT_PATCH = HERE / "fma_ties_away.patch"
 
 def build_harness(model_dir, work, strict=True):
     work.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "-Wall", "-O3", "-CFLAGS", "-O2",
+    # The harness is one initial block, so the model's code lands in one large
+    # file of cold code: at -O1 it compiles in about 15 s against 300 s at
+    # -O2, and the longest sweep runs about a fifth slower
+    command = ["verilator", "--binary", "-Wall", "-O3", "-CFLAGS", "-O1",
                "--top-module", "num_harness", "-j", "4", "--Mdir", str(work / "obj"),
                "-o", "harness",
                str(model_dir / "mce_table_pkg.sv"), str(model_dir / "mce_num_pkg.sv"),
@@ -93,17 +98,28 @@ def to_double(bits):
 
 
 class Book:
+    """Verdicts of the checks. Lines are kept, and printed in the checks'
+    order once every worker has ended, so the log reads the same however the
+    workers interleave."""
+
     def __init__(self):
         self.passed = 0
         self.failed = 0
         self.figures = []
+        self.lines = []
 
     def record(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:28s} {detail}", flush=True)
+        self.lines.append(f"{'PASS' if ok else 'FAIL'}  {name:28s} {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+    def merge(self, other):
+        self.passed += other.passed
+        self.failed += other.failed
+        self.figures += other.figures
+        self.lines += other.lines
 
     def figure(self, text):
         self.figures.append(text)
@@ -498,6 +514,57 @@ def check_icdf(book, harness):
 
 
 TABLES = {}
+CONTEXT = {}
+
+# Worker processes. The sweeps are independent and each runs the harness as
+# a process of its own, so they share the cores; the longest start first.
+WORKERS = 4
+
+
+def check_list(mantissas):
+    """(name, check) in the order of the log; each check takes one Book."""
+    harness = CONTEXT.get("harness")
+    vectors = CONTEXT["vectors"]
+    checks = []
+    if harness is not None:
+        checks = [
+            ("fma_exact_rational", lambda book: check_fma(book, harness, vectors)),
+            ("uniform_exact_and_endpoints", lambda book: check_uniform(book, harness)),
+            ("taus88_step", lambda book: check_taus88(book, harness)),
+            ("seed_word", lambda book: check_seed(book, harness)),
+            ("func_special_values", lambda book: check_func_specials(book, harness)),
+            ("accuracy_rcp", lambda book: check_func_sweep(
+                book, harness, tables.OP_RCP, [(0x3F800000, mantissas, 1)] + FULL_RANGE)),
+            ("accuracy_sqrt", lambda book: check_func_sweep(
+                book, harness, tables.OP_SQRT, [(0x3F800000, 2 * mantissas, 1)] + FULL_RANGE)),
+            ("accuracy_log", lambda book: check_func_sweep(
+                book, harness, tables.OP_LOG, [(0x3F000000, 2 * mantissas, 1)] + FULL_RANGE)),
+            ("accuracy_exp", lambda book: check_func_sweep(
+                book, harness, tables.OP_EXP, EXP_RANGE + [(0x3F800000, mantissas, 1)])),
+            ("accuracy_icdf", lambda book: check_icdf(book, harness)),
+        ]
+    checks.append(("fma_check_fails_on_mutant", lambda book: check_fma_mutant(book, vectors)))
+    checks.append(("accuracy_check_fails_on_mutant", lambda book: check_accuracy_mutant(book)))
+    return checks
+
+
+def run_check(index):
+    """Run one check of check_list in a worker; return its Book and time."""
+    started = time.time()
+    name, check = check_list(1 << 23)[index]
+    book = Book()
+    try:
+        check(book)
+    except (RuntimeError, OSError, ValueError, MemoryError) as error:
+        book.record(name, False, f"did not run: {error}")
+    if book.passed + book.failed == 0:
+        book.record(name, False, "did not run: the check recorded no verdict")
+    return book, time.time() - started
+
+
+# Longest first, from the elapsed times of a serial run
+LONG_CHECKS = ("accuracy_log", "accuracy_sqrt", "accuracy_exp", "accuracy_rcp", "accuracy_icdf",
+               "fma_exact_rational", "fma_check_fails_on_mutant")
 
 
 def main():
@@ -507,41 +574,37 @@ def main():
     TABLES["func"] = tables.build_func_table()
     TABLES["icdf"] = tables.build_icdf_table()
 
-    checks = []
     try:
-        harness = build_harness(ROOT / "model", BUILD / "sim")
+        CONTEXT["harness"] = build_harness(ROOT / "model", BUILD / "sim")
     except RuntimeError as error:
-        harness = None
         book.record("harness_build", False, str(error))
+    CONTEXT["vectors"] = fma_vectors(FMA_VECTORS, 2024)
 
-    vectors = fma_vectors(FMA_VECTORS, 2024)
-    mantissas = 1 << 23
-    if harness is not None:
-        checks = [
-            ("fma_exact_rational", lambda: check_fma(book, harness, vectors)),
-            ("uniform_exact_and_endpoints", lambda: check_uniform(book, harness)),
-            ("taus88_step", lambda: check_taus88(book, harness)),
-            ("seed_word", lambda: check_seed(book, harness)),
-            ("func_special_values", lambda: check_func_specials(book, harness)),
-            ("accuracy_rcp", lambda: check_func_sweep(
-                book, harness, tables.OP_RCP, [(0x3F800000, mantissas, 1)] + FULL_RANGE)),
-            ("accuracy_sqrt", lambda: check_func_sweep(
-                book, harness, tables.OP_SQRT, [(0x3F800000, 2 * mantissas, 1)] + FULL_RANGE)),
-            ("accuracy_log", lambda: check_func_sweep(
-                book, harness, tables.OP_LOG, [(0x3F000000, 2 * mantissas, 1)] + FULL_RANGE)),
-            ("accuracy_exp", lambda: check_func_sweep(
-                book, harness, tables.OP_EXP, EXP_RANGE + [(0x3F800000, mantissas, 1)])),
-            ("accuracy_icdf", lambda: check_icdf(book, harness)),
-        ]
-    checks.append(("fma_check_fails_on_mutant", lambda: check_fma_mutant(book, vectors)))
-    checks.append(("accuracy_check_fails_on_mutant", lambda: check_accuracy_mutant(book)))
+    checks = check_list(1 << 23)
+    names = [name for name, _ in checks]
+    order = sorted(range(len(checks)),
+                   key=lambda index: LONG_CHECKS.index(names[index])
+                   if names[index] in LONG_CHECKS else len(LONG_CHECKS))
 
-    for name, check in checks:
-        try:
-            check()
-        except (RuntimeError, OSError, ValueError) as error:
-            book.record(name, False, f"did not run: {error}")
+    # Forked workers inherit the tables, the harness and the vectors. A worker
+    # that dies breaks the pool, and every check not yet returned then fails.
+    results = {}
+    context = multiprocessing.get_context("fork")
+    with concurrent.futures.ProcessPoolExecutor(min(WORKERS, len(checks)), mp_context=context) as pool:
+        pending = {index: pool.submit(run_check, index) for index in order}
+        for index, job in pending.items():
+            try:
+                results[index] = job.result()
+            except Exception as error:
+                failed = Book()
+                failed.record(names[index], False, f"did not run: {type(error).__name__}: {error}")
+                results[index] = (failed, 0.0)
 
+    for index in range(len(checks)):
+        book.merge(results[index][0])
+    for line in book.lines:
+        print(line)
+    print("check times: " + ", ".join(f"{names[index]} {results[index][1]:.0f} s" for index in order))
     print(f"elapsed {time.time() - started:.0f} s")
     print(f"{book.passed} passed, {book.failed} failed")
     return 0 if book.failed == 0 else 1
