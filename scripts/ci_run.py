@@ -158,6 +158,7 @@ class Result:
     start: float
     end: float
     log: pathlib.Path
+    cpu: float = 0.0
 
 
 @dataclasses.dataclass
@@ -198,8 +199,8 @@ def run_graph(steps, budget, log_dir, keys, cores, root=ROOT, say=print):
     free = list(cores)
     origin = time.monotonic()
 
-    def finish(step, verdict, listed, start, log):
-        result = Result(step, verdict, listed, start - origin, time.monotonic() - origin, log)
+    def finish(step, verdict, listed, start, log, cpu=0.0):
+        result = Result(step, verdict, listed, start - origin, time.monotonic() - origin, log, cpu)
         results[step.name] = result
         say(f"-- {clock(result.end)} {step.name}: {verdict} "
             f"({result.end - result.start:.0f} s, log {os.path.relpath(log, root)})")
@@ -253,13 +254,16 @@ def run_graph(steps, budget, log_dir, keys, cores, root=ROOT, say=print):
                     available -= step.threads
 
             time.sleep(0.2)
-            for entry in [entry for entry in running if entry.process.poll() is not None]:
+            for entry in list(running):
+                ended, cpu = reap(entry.process)
+                if not ended:
+                    continue
                 running.remove(entry)
                 entry.handle.close()
                 free = sorted(free + list(entry.held), key=list(cores).index)
                 verdict, listed = judge(entry.process.returncode,
                                         entry.log.read_text(errors="replace"), keys)
-                finish(entry.step, verdict, listed, entry.start, entry.log)
+                finish(entry.step, verdict, listed, entry.start, entry.log, cpu)
     finally:
         # Stop the steps still running, each by its own process group
         for entry in running:
@@ -269,6 +273,15 @@ def run_graph(steps, budget, log_dir, keys, cores, root=ROOT, say=print):
             entry.handle.close()
 
     return [results[step.name] for step in steps]
+
+
+def reap(process):
+    """(ended, CPU seconds of the step and the children it waited for)."""
+    pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+    if pid == 0:
+        return False, 0.0
+    process.returncode = os.waitstatus_to_exitcode(status)
+    return True, usage.ru_utime + usage.ru_stime
 
 
 def pick_cores(budget):
@@ -323,11 +336,17 @@ def main():
     wall = time.monotonic() - start
 
     print()
-    print(f"{'step':28s} {'verdict':8s} {'start':>6s} {'end':>6s} {'seconds':>8s} {'threads':>8s}")
+    # cpu is the step's processor time over all its threads; "used" is cpu
+    # over the wall time, against the threads that the step held
+    print(f"{'step':28s} {'verdict':8s} {'start':>6s} {'end':>6s} {'seconds':>8s} {'threads':>8s} "
+          f"{'cpu':>7s} {'used':>5s}")
     for result in sorted(results, key=lambda result: result.start):
+        seconds = result.end - result.start
         print(f"{result.step.name:28s} {result.verdict:8s} {clock(result.start):>6s} "
-              f"{clock(result.end):>6s} {result.end - result.start:8.0f} {result.step.threads:8d}")
-    print(f"total {clock(wall)} ({wall:.0f} s)")
+              f"{clock(result.end):>6s} {seconds:8.0f} {result.step.threads:8d} "
+              f"{result.cpu:7.0f} {result.cpu / max(seconds, 1):5.1f}")
+    cpu = sum(result.cpu for result in results)
+    print(f"total {clock(wall)} ({wall:.0f} s), cpu {cpu:.0f} s, {cpu / max(wall, 1):.1f} threads on average")
     print()
 
     failed = [result.step.name for result in results if result.verdict == "fail"]
