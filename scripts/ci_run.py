@@ -33,10 +33,12 @@ class Step:
     held: bool = True
 
 
-def function_signoff(level, threads):
-    # Sign-off takes its cores from -j and is never held to a core set
+def function_signoff(level, jobs, threads):
+    # Sign-off takes its cores from -j and is never held to a core set. Its
+    # serial parts (reading the RTL, building the benches) leave it using
+    # about two thirds of -j on average, which is what it holds of the budget.
     return Step(f"sign-off function, {level}",
-                f"signoff run signoff/mce_{level}.toml -j {threads} "
+                f"signoff run signoff/mce_{level}.toml -j {jobs} "
                 f"--only lock,design,bench,coverage,mutants --out build/ci/signoff-{level}",
                 threads, held=False)
 
@@ -47,35 +49,41 @@ def function_signoff(level, threads):
 LANE_PLACED = "build/mce_lane/layout/mce_lane_placed.def"
 AFTER_PLACEMENT = ("lane to global placement",)
 
-# In starting order. A step starts once every step it needs has passed and
-# its threads fit the budget. A step held to a core set gets exactly its
-# thread count of cores, which the tools inside it take as their default.
+# In starting order, longest first: the two function sign-offs set the run's
+# length (about 15 minutes for the top's), and every other step fits beside
+# them. A step starts once every step it needs has passed and its threads fit
+# the budget. A step held to a core set gets exactly its thread count of
+# cores, which the tools inside it take as their default; a tool that is
+# told more threads shares them. Thread counts follow each step's average
+# use, measured by this runner (processor time over wall time): the
+# simulator and synthesis steps are serial for most of their time.
 STEPS = [
     # The gate cases run steps of their own on three cores
     Step("landing gate cases",       "python3 tests/ci/check_ci_gate.py", 3),
+    function_signoff("top", 8, 5),
+    function_signoff("lane", 6, 4),
     Step("restricted library",       "make lib", 1),
-    Step("lane synthesis",           "make synth-lane", 4, ("restricted library",)),
-    Step("top synthesis",            "make synth-top", 4, ("restricted library",)),
+    Step("lane synthesis",           "make synth-lane", 2, ("restricted library",)),
+    Step("top synthesis",            "make synth-top", 2, ("restricted library",)),
     Step("library and audit cases",  "make lib audit-cases floorplan-cases", 1, ("restricted library",)),
-    Step("lane to global placement", "make place-lane", 8, ("lane synthesis",)),
-    function_signoff("top", 6),
-    # The sweeps are one Python thread; the harness builds take -j 4 on two cores
-    Step("numerics model",           "python3 tests/num/run_num_checks.py", 2),
-    Step("lane equivalence",         f"make -o {LANE_PLACED} equiv-lane", 4, AFTER_PLACEMENT),
-    Step("early sign-off, lane",     f"make -o {LANE_PLACED} early-lane", 4, AFTER_PLACEMENT),
-    function_signoff("lane", 4),
-    Step("engine bench",             "bash tests/tb/run_bench.sh", 4),
-    Step("lane bench",               "bash tests/unit/run_lane.sh", 4),
-    Step("early sign-off, top",      "make early-top", 4, ("top synthesis",)),
-    Step("four-state reset check",   "bash tests/xcheck/run_xcheck.sh", 4,
+    # The layout tool runs its fixed eight threads on four cores
+    Step("lane to global placement", "make place-lane", 4, ("lane synthesis",)),
+    # Four workers, each mostly waiting on a harness process
+    Step("numerics model",           "python3 tests/num/run_num_checks.py", 3),
+    Step("engine bench",             "bash tests/tb/run_bench.sh", 3),
+    Step("lane bench",               "bash tests/unit/run_lane.sh", 2),
+    Step("early sign-off, lane",     f"make -o {LANE_PLACED} early-lane", 3, AFTER_PLACEMENT),
+    Step("lane equivalence",         f"make -o {LANE_PLACED} equiv-lane", 2, AFTER_PLACEMENT),
+    Step("early sign-off, top",      "make early-top", 2, ("top synthesis",)),
+    Step("arithmetic unit benches",  "bash tests/unit/run_unit.sh", 2),
+    Step("reference model",          "python3 tests/model/run_model_checks.py", 2),
+    Step("top unit benches",         "bash tests/unit/run_top_units.sh", 3),
+    Step("lane unit benches",        "bash tests/unit/run_misc.sh", 3),
+    Step("four-state reset check",   "bash tests/xcheck/run_xcheck.sh", 2,
          ("lane synthesis", "top synthesis")),
-    Step("scan shift, lane",         "bash tests/scan/run_scan_check.sh lane", 4, AFTER_PLACEMENT),
+    Step("scan shift, lane",         "bash tests/scan/run_scan_check.sh lane", 2, AFTER_PLACEMENT),
     Step("lane floorplan targets",   f"make -o {LANE_PLACED} floorplan-check floorplan-spare-case audit", 1,
          AFTER_PLACEMENT),
-    Step("arithmetic unit benches",  "bash tests/unit/run_unit.sh", 4),
-    Step("reference model",          "python3 tests/model/run_model_checks.py", 4),
-    Step("top unit benches",         "bash tests/unit/run_top_units.sh", 4),
-    Step("lane unit benches",        "bash tests/unit/run_misc.sh", 4),
 ]
 
 
