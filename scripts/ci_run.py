@@ -36,7 +36,9 @@ class Step:
 def function_signoff(level, jobs, threads):
     # Sign-off takes its cores from -j and is never held to a core set. Its
     # serial parts (reading the RTL, building the benches) leave it using
-    # about two thirds of -j on average, which is what it holds of the budget.
+    # far fewer threads than -j on average, which is what it holds of the
+    # budget. The top's mutant runs come last, once most other steps have
+    # ended, so they are given more jobs than they hold.
     return Step(f"sign-off function, {level}",
                 f"signoff run signoff/mce_{level}.toml -j {jobs} "
                 f"--only lock,design,bench,coverage,mutants --out build/ci/signoff-{level}",
@@ -50,8 +52,9 @@ LANE_PLACED = "build/mce_lane/layout/mce_lane_placed.def"
 AFTER_PLACEMENT = ("lane to global placement",)
 
 # In starting order, longest first: the two function sign-offs set the run's
-# length (about 15 minutes for the top's), and every other step fits beside
-# them. A step starts once every step it needs has passed and its threads fit
+# length (about 15 minutes for the top's, of which reading its RTL, building
+# the mutant bench and its runs are each about a third), and every other step
+# fits beside them. A step starts once every step it needs has passed and its threads fit
 # the budget. A step held to a core set gets exactly its thread count of
 # cores, which the tools inside it take as their default; a tool that is
 # told more threads shares them. Thread counts follow each step's average
@@ -60,7 +63,7 @@ AFTER_PLACEMENT = ("lane to global placement",)
 STEPS = [
     # The gate cases run steps of their own on three cores
     Step("landing gate cases",       "python3 tests/ci/check_ci_gate.py", 3),
-    function_signoff("top", 8, 5),
+    function_signoff("top", 10, 5),
     function_signoff("lane", 6, 4),
     Step("restricted library",       "make lib", 1),
     Step("lane synthesis",           "make synth-lane", 2, ("restricted library",)),
