@@ -267,7 +267,9 @@ RCP, SQRT, LOG, EXP and the inverse-normal stage are swept for accuracy
 against their bounds and for agreement with the model of the table
 generator. The inverse-normal sweep takes all 2^23 draw values. Two
 deliberately wrong variants (an FMA that rounds ties away and a raised RCP
-coefficient) must fail.
+coefficient) must fail. The checks run in four worker processes, longest
+first, and print their verdicts in a fixed order; a worker that dies fails
+every check that it had not returned.
 
 ``python3 tests/model/run_model_checks.py`` prices five cases with the job
 model and compares them with the closed-form Heston price within the Monte
