@@ -36,9 +36,11 @@ class Step:
 def function_signoff(level, jobs, threads):
     # Sign-off takes its cores from -j and is never held to a core set. Its
     # serial parts (reading the RTL, building the benches) leave it using
-    # far fewer threads than -j on average, which is what it holds of the
-    # budget. The top's mutant runs come last, once most other steps have
-    # ended, so they are given more jobs than they hold.
+    # far fewer threads than -j on average (3.4 to 4.7 in four runs). It
+    # holds a little less than that of the budget, since the steps held to
+    # core sets use only about 60% of their cores, and it shares those. The
+    # top's mutant runs come last, once most other steps have ended, so they
+    # are given more jobs than they hold.
     return Step(f"sign-off function, {level}",
                 f"signoff run signoff/mce_{level}.toml -j {jobs} "
                 f"--only lock,design,bench,coverage,mutants --out build/ci/signoff-{level}",
@@ -63,8 +65,8 @@ AFTER_PLACEMENT = ("lane to global placement",)
 STEPS = [
     # The gate cases run steps of their own on three cores
     Step("landing gate cases",       "python3 tests/ci/check_ci_gate.py", 3),
-    function_signoff("top", 10, 5),
-    function_signoff("lane", 6, 4),
+    function_signoff("top", 10, 4),
+    function_signoff("lane", 6, 3),
     Step("restricted library",       "make lib", 1),
     Step("lane synthesis",           "make synth-lane", 2, ("restricted library",)),
     Step("top synthesis",            "make synth-top", 2, ("restricted library",)),
