@@ -23,7 +23,9 @@ and Clocking.
 
 Every measured figure names the run that produced it. The final layouts of
 both levels are those of run 017, built by ``make signoff`` from a clean
-checkout with the spare and decap cells of section 8. The measured figures
+checkout with the spare and decap cells of section 8; run 018 rebuilt them
+from a clean checkout of the release tag and judged them by the release
+bars, with the same figures. The measured figures
 are kept in the tables of sections 2, 3.2, 6, 7 and 8 and in the list of
 section 10, and section 11 names the report or target that renews each of
 them after a rebuild.

@@ -504,6 +504,12 @@ The scan cases (cut, hold and spare) ran with ``--faults`` on the placed
 lane of run 017, and so did the spare cases of the floorplan checks, all
 caught.
 
+Run 018 repeated all of the above in one ``make signoff SIGNOFF_RELEASE=1``
+from a clean checkout of commit 0973786 (tag ``v1.2``): both whole runs
+passed by the release bars with every figure equal to run 017's record, and
+the scan shift simulation, the cell audit and flat timing passed in the
+same call.
+
 The long-job bench (section 2.5) ran outside them, at commit c32bce2's RTL,
 which the later commits leave unchanged. The four unit-bench runners with
 ``--faults`` ran at commit 954dcef (section 3). The bench time was not
