@@ -119,6 +119,7 @@ include flow/views.mk
 include flow/integration.mk
 include flow/picture.mk
 include flow/correlation.mk
+include flow/rev2.mk
 
 # ----------------------------------------------------------------------------
 # Checks
