@@ -27,7 +27,8 @@ WHOLE_FLAGS      = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),--record) $(if $(filte
 # What a whole run reads beside the layouts. A comparing run also reads its
 # level's rows of runs/signoff.csv; a recording run writes them, so they
 # stay out of its key.
-WHOLE_SOURCES = $(sort $(shell git ls-files rtl tb tests model constraints signoff designs design.json 2>/dev/null))
+# Revision 2's configuration is read by its own run alone.
+WHOLE_SOURCES = $(filter-out signoff/mce_top_rev2.toml,$(sort $(shell git ls-files rtl tb tests model constraints signoff designs design.json 2>/dev/null)))
 whole_record  = $(if $(filter 1 yes,$(SIGNOFF_RECORD)),,$(shell grep '^$(1),' runs/signoff.csv))
 
 # ----------------------------------------------------------------------------
@@ -115,14 +116,19 @@ signoff-own: audit-final floorplan-check scan-final flat-timing
 # The lane first, since the top is placed on its views. Its whole run then
 # goes on beside the top's rounds (two jobs; the flow's own make is called
 # with one), and the top's whole run waits for its verdict.
+# Revision 2 follows the last round of the top: its change and synthesis take
+# minutes, and its whole run goes on beside the top's.
 signoff:
 	$(MAKE) --no-print-directory eco-lane
 	$(MAKE) --no-print-directory -k -j 2 signoff-lane-whole top-rounds
-	$(MAKE) --no-print-directory signoff-top-whole
+	$(MAKE) --no-print-directory rev2-top synth-rev2
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-whole signoff-rev2-whole TOP_WHOLE_JOBS=8 REV2_WHOLE_JOBS=6
 	$(MAKE) --no-print-directory signoff-own picture-lane picture-top-routed picture-floorplan
+	$(MAKE) --no-print-directory signoff-rev2-own
 	$(MAKE) --no-print-directory signoff-verdicts
 
-# Signed off only when both whole runs say PASS
+# Signed off only when the three whole runs say PASS
 signoff-verdicts:
-	@cat $(LANE_WHOLE).done $(TOP_WHOLE).done
-	@grep -q "SIGNOFF PASS" $(LANE_WHOLE).done && grep -q "SIGNOFF PASS" $(TOP_WHOLE).done
+	@cat $(LANE_WHOLE).done $(TOP_WHOLE).done $(REV2_WHOLE).done
+	@grep -q "SIGNOFF PASS" $(LANE_WHOLE).done && grep -q "SIGNOFF PASS" $(TOP_WHOLE).done \
+	    && grep -q "SIGNOFF PASS" $(REV2_WHOLE).done

@@ -12,6 +12,8 @@ from pathlib import Path
 
 KIT_LEF    = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 SPARE      = re.compile(r"^\\?spare_")
+SPARE_GATE = re.compile(r"^spare_(?P<place>[a-z_]+?)_(?P<group>\d+)_(?P<kind>\w+)$")
+SPARE_OUTPUTS = {"Y", "QN"}
 DECAP      = re.compile(r"^DECAP")
 
 KIT_CELL   = re.compile(r"^\w+_ASAP7_75t_(?P<vt>R|L|SL|SRAM)$")
@@ -100,6 +102,42 @@ def read_def(path):
     if not flat:
         sys.exit(f"cell_audit: no components in {path}")
     return flat, spares
+
+
+def spare_use(path):
+    """Spare gates of a DEF by place: groups, gates, and those whose output is on a net"""
+    gate_place = {}
+    groups = {}
+    used = set()
+    section = None
+    statement = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"]):
+            section = words[0]
+            continue
+        if words[:1] == ["END"]:
+            section = None
+            continue
+        if section == "COMPONENTS" and words[:1] == ["-"] and len(words) >= 3:
+            match = SPARE_GATE.match(words[1].replace("\\", ""))
+            if match and not match["kind"].startswith("tie"):
+                gate_place[words[1]] = match["place"]
+                groups.setdefault(match["place"], set()).add(match["group"])
+        elif section == "NETS":
+            statement.extend(words)
+            if ";" in words:
+                text = " ".join(statement)
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+                    if inst in gate_place and pin in SPARE_OUTPUTS:
+                        used.add(inst)
+                statement = []
+    rows = {}
+    for inst, place in gate_place.items():
+        row = rows.setdefault(place, Counter())
+        row["gates"] += 1
+        row["used"] += inst in used
+    return {place: (len(groups[place]), row["gates"], row["used"]) for place, row in rows.items()}
 
 
 def read_lef_areas():
@@ -194,6 +232,10 @@ def main():
           f"{100.0 * spare_area / cell_area:.2f}% of the cell area, {spare_slvt} SLVT, {spare_removed} removed")
     for master, number in sorted(spares.items()):
         print(f"    {master:32s} {number:6d}")
+    if args.netlist.suffix == ".def":
+        print(f"  spare gates by place {'groups':>8} {'gates':>6} {'used':>6} {'left':>6}")
+        for place, (group_count, gates, used) in sorted(spare_use(args.netlist).items()):
+            print(f"    {place:18s} {group_count:8d} {gates:6d} {used:6d} {gates - used:6d}")
     print(f"  decap cells         {sum(decaps.values()):8d}   {area_of(decaps, areas):.1f} um2")
     for master, number in sorted(decaps.items()):
         print(f"    {master:32s} {number:6d}")

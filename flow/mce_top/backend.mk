@@ -150,8 +150,10 @@ signoff-top:
 # Flat timing
 # ----------------------------------------------------------------------------
 
+# The last repair round by default; revision 2 names its own variant
+FLAT_VARIANT  ?= $(TOP_ECO_LAST)
 FLAT_TIMING   ?= $(TOP)/flat
-FLAT_TOP_SPEF ?= $(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.spef
+FLAT_TOP_SPEF ?= $(call ECO_RESULTS,$(FLAT_VARIANT))/6_final.spef
 
 FLAT_LIBS_slow = $(VIEW_LIBS_slow)
 FLAT_LIBS_fast = $(VIEW_LIBS_fast)
@@ -159,7 +161,7 @@ FLAT_LIBS_fast = $(VIEW_LIBS_fast)
 # $(call flat_run,mode,corner)
 define flat_run
 	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" DESIGN_SDC=$(TOP_SDC) \
-	    TOP_NETLIST=$(call ECO_RESULTS,$(TOP_ECO_LAST))/6_final.v TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    TOP_NETLIST=$(call ECO_RESULTS,$(FLAT_VARIANT))/6_final.v TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    LANE_NETLIST=$(LANE_FINAL_RESULTS)/6_final.v LANE_SPEF=$(LANE_FINAL_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(FLAT_TIMING)/$(1)_$(2).txt PATHS_FILE=$(FLAT_TIMING)/$(1)_$(2)_paths.txt \
 	    REFERENCE_FILE=$(FLAT_TIMING)/$(1)_$(2)_reference.txt \
@@ -169,7 +171,7 @@ define flat_run
 
 endef
 
-flat-timing: $(TOP_LAST_FINAL) $(LANE)/layout/eco_6_final.figures
+flat-timing: $(call ECO_RESULTS,$(FLAT_VARIANT))/6_final.gds $(LANE)/layout/eco_6_final.figures
 	@mkdir -p $(FLAT_TIMING)
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))
 	@printf "%-8s %-6s %10s %12s %10s %12s  %s\n" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Worst ends" \
