@@ -29,6 +29,7 @@ $(REV2_DESIGN): $(REV2)/source.key
 	    patch -d $(REV2_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	$(PYTHON) scripts/rev2_design.py --design design.json --source $(REV2_SRC) --out $@
+	@mkdir -p $(REV2_SRC)/build && ln -sfn $(abspath $(LIB)) $(REV2_SRC)/build/lib
 
 rev2-source: $(REV2_DESIGN)
 
@@ -106,12 +107,12 @@ audit-rev2: $(REV2_FINAL) | lib
 	$(PYTHON) scripts/cell_audit.py --removed $(LIB)/dont_use.txt --label mce_top_rev2-final $(REV2_DEF)
 
 # Scan shift and the four-state reset check run from the patched copy, each
-# in its own folder there
-scan-rev2: $(REV2_FINAL) $(REV2_DESIGN)
+# in its own folder there, on the restricted library of the build
+scan-rev2: $(REV2_FINAL) $(REV2_DESIGN) | lib
 	SCAN_LANE_DEF=$(abspath $(LANE_FINAL_DEF)) SCAN_TOP_DEF=$(abspath $(REV2_DEF)) \
 	    bash $(REV2_SRC)/tests/scan/run_scan_check.sh top
 
-xcheck-rev2: $(REV2_FINAL) $(REV2_DESIGN)
+xcheck-rev2: $(REV2_FINAL) $(REV2_DESIGN) | lib
 	XCHECK_LANE_NETLIST=$(abspath $(LANE_FINAL_RESULTS)/6_final.v) XCHECK_TOP_NETLIST=$(abspath $(REV2_RESULTS)/6_final.v) \
 	    bash $(REV2_SRC)/tests/xcheck/run_xcheck.sh top-rtl top-netlist
 

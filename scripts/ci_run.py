@@ -33,7 +33,7 @@ class Step:
     held: bool = True
 
 
-def function_signoff(level, jobs, threads):
+def function_signoff(level, jobs, threads, groups="lock,design,bench,coverage,mutants", needs=()):
     # Sign-off takes its cores from -j and is never held to a core set. Its
     # serial parts (reading the RTL, building the benches) leave it using
     # far fewer threads than -j on average (3.4 to 4.7 in four runs). It
@@ -43,8 +43,8 @@ def function_signoff(level, jobs, threads):
     # are given more jobs than they hold.
     return Step(f"sign-off function, {level}",
                 f"signoff run signoff/mce_{level}.toml -j {jobs} "
-                f"--only lock,design,bench,coverage,mutants --out build/ci/signoff-{level}",
-                threads, held=False)
+                f"--only {groups} --out build/ci/signoff-{level}",
+                threads, needs, held=False)
 
 
 # The steps after the lane's placement run side by side, and each make would
@@ -67,6 +67,9 @@ STEPS = [
     Step("landing gate cases",       "python3 tests/ci/check_ci_gate.py", 3),
     function_signoff("top", 10, 4),
     function_signoff("lane", 6, 3),
+    # Revision 2 is checked from the patched copy of the source
+    Step("revision 2 source",        "make rev2-source", 1),
+    function_signoff("top_rev2", 6, 3, "lock,design,bench", ("revision 2 source",)),
     Step("restricted library",       "make lib", 1),
     Step("lane synthesis",           "make synth-lane", 2, ("restricted library",)),
     Step("top synthesis",            "make synth-top", 2, ("restricted library",)),
@@ -83,6 +86,8 @@ STEPS = [
     Step("arithmetic unit benches",  "bash tests/unit/run_unit.sh", 2),
     Step("reference model",          "python3 tests/model/run_model_checks.py", 2),
     Step("top unit benches",         "bash tests/unit/run_top_units.sh", 3),
+    Step("top unit benches, revision 2", "bash build/rev2/src/tests/unit/run_top_units.sh", 3,
+         ("revision 2 source",)),
     Step("lane unit benches",        "bash tests/unit/run_misc.sh", 3),
     Step("four-state reset check",   "bash tests/xcheck/run_xcheck.sh", 2,
          ("lane synthesis", "top synthesis")),
