@@ -245,8 +245,8 @@ through a request and acknowledge handshake across the clock crossing.
 ========  ===============  ======  ============  ==================================================
 Address   Name             Access  Reset         Content
 ========  ===============  ======  ============  ==================================================
-0x0000    ``ID``           RO      0x4D434531    identification
-0x0004    ``LANE_ENABLE``  RW      0x000000FF    [7:0] lanes that take jobs, read at job start
+0x0000    ``ID``           RO      see 3.3       identification, revision in [7:0]
+0x0004    ``LANE_ENABLE``  RW      see 3.3       [7:0] lanes that take jobs, read at job start
 0x0008    ``STATUS``       RO      0x00000000    [0] job running or result pending, [1] descriptor
                                                  held, [15:8] lane busy, [16] core in reset,
                                                  [31:24] lane error
@@ -278,6 +278,27 @@ again. The same holds for the cycle counter. A write of 1 to an ``ERROR`` bit
 clears it. An error that is raised in the same core cycle as a clearing write
 stays set. ``LANE_ENABLE`` written while a job runs takes effect at the next
 job start.
+
+3.3 Revisions
+-------------
+
+Two revisions of the engine differ in two register facts, listed in the
+following table. Every other port, register and behaviour is the same. The
+last byte of ``ID`` is the revision as an ASCII digit, so software reads
+``ID`` first to learn which reset value of ``LANE_ENABLE`` it faces.
+
+========  ==========  ================  ======================  =================
+Revision  ``ID``      ``ID`` [7:0]      ``LANE_ENABLE`` reset   Releases
+========  ==========  ================  ======================  =================
+1         0x4D434531  0x31 (ASCII '1')  0x000000FF              1.0, 1.1 and 1.2
+2         0x4D434532  0x32 (ASCII '2')  0x00000000              1.3
+========  ==========  ================  ======================  =================
+
+In revision 2 no lane takes a job after a core reset until the host has
+written ``LANE_ENABLE``. A job sent before that write finds no lane enabled
+and is rejected as section 2.3 describes, with result flags 0 and 4 and
+``ERROR`` bit 1, and it is counted in ``JOBS``. A job whose index-0 beat is
+sent after the write has been acknowledged runs on the lanes written.
 
 4 Resets
 ========
@@ -317,6 +338,12 @@ as in reset from up to 3 ``core_clk`` and 3 ``reg_clk`` cycles after the
 reset begins until as long after it ends. A host that writes soon after a
 core reset reads ``STATUS`` until bit 16 is 0 first.
 
+In revision 2 the host then writes ``LANE_ENABLE`` with the lanes that may
+run, before it sends the next job. A job that was queued before the reset and
+is sent before that write is rejected (section 3.3), so a lane that the host
+keeps out is never started by it. In revision 1 every lane is enabled after
+a core reset, and the host writes ``LANE_ENABLE`` only to keep lanes out.
+
 4.3 Register reset alone
 ------------------------
 
@@ -331,7 +358,8 @@ request after the reset is served normally.
 ---------------
 
 With both resets low, both sections 4.2 and 4.3 apply. The resets may end in
-either order.
+either order. ``LANE_ENABLE`` returns to its reset value, so in revision 2 the
+host writes it before the next job, as after a core reset alone.
 
 5 Broadcast and reduction
 =========================

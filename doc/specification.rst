@@ -390,3 +390,23 @@ from the 52% starting utilization in the same document. A later change of
 the RTL needs a reason from a sign-off report, a review finding or a failing
 test, and the coverage of the sign-off command (90% of lines and branches)
 runs on every landing from this point on.
+
+8 Revision 2
+============
+
+Revision 2 changes two register facts for the chip's boot and recovery
+firmware. ``LANE_ENABLE`` resets to 0x00000000, so that after a core reset no
+lane takes a job until the firmware has written the mask, and ``ID`` reads
+0x4D434532. The revision is read from ``ID`` [7:0], the revision number as an
+ASCII digit: 0x31 in revision 1 (releases 1.0 to 1.2) and 0x32 in revision 2
+(release 1.3). Magdalena-MCE Interface, section 3.3, gives both revisions'
+values and the host's steps after a reset.
+
+The lane, the ports, pins, pin order, outline, clocks, constraints and limits
+are those of release 1.2. Revision 2 is made in metal only on the routed top
+of release 1.2. The spare gates nearest the changed registers are
+reconnected, and no cell is added, removed, moved or resized. The released
+RTL and benches stay as they are. The revision's RTL and test changes are
+patches under ``eco/rev2``, which the build applies to a copy of the source,
+and the revision has its own sign-off configuration, ``mce_top_rev2``, with
+the top's limits.
