@@ -8,7 +8,7 @@
 # release 1.2 databases are rebuilt from them unchanged.
 
 .PHONY: rev2-source synth-rev2 rev2-top signoff-rev2-whole signoff-rev2-own audit-rev2 scan-rev2 xcheck-rev2 \
-        flat-timing-rev2 rev2-layers
+        flat-timing-rev2 rev2-layers rev2-paths
 
 REV2         := build/rev2
 REV2_SRC     := $(REV2)/src
@@ -129,3 +129,22 @@ $(REV2_LAYERS): $(REV2_FINAL) $(TOP_LAST_FINAL) scripts/gds_layer_diff.py
 rev2-layers: $(REV2_LAYERS)
 
 signoff-rev2-own: audit-rev2 scan-rev2 xcheck-rev2 flat-timing-rev2 rev2-layers
+
+# Slack of the changed registers before and after, one corner a session, on
+# the parasitics of each layout's whole sign-off run
+REV2_PATHS := $(TOP)/layout/rev2_paths.txt
+
+# $(call rev2_paths,database,parasitics folder,corner,Liberty corner,report)
+define rev2_paths
+	PATHS_CORNER=$(3) PATHS_LIBS="$(VIEW_LIBS_$(4)) $(LANE_VIEWS)/mce_lane_$(4).lib" DESIGN_ODB=$(1) DESIGN_SDC=$(TOP_SDC) \
+	    DESIGN_SPEF=$(2)/$(3).spef REPORT_FILE=$(5) \
+	    $(call pnr_script,flow/mce_top/rev2_paths.tcl,$(basename $(5)).log)
+
+endef
+
+rev2-paths: $(REV2_FINAL) | lib
+	@mkdir -p $(TOP)/layout/rev2-paths
+	$(foreach corner,SS:slow FF:fast,\
+	    $(call rev2_paths,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_WHOLE)/parasitics,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(TOP)/layout/rev2-paths/release_$(word 1,$(subst :, ,$(corner))).txt)\
+	    $(call rev2_paths,$(REV2_RESULTS)/6_final.odb,$(REV2_WHOLE)/parasitics,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(TOP)/layout/rev2-paths/rev2_$(word 1,$(subst :, ,$(corner))).txt))
+	@for name in release_SS rev2_SS release_FF rev2_FF; do echo "# $$name"; cat $(TOP)/layout/rev2-paths/$$name.txt; done | tee $(REV2_PATHS)
