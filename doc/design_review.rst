@@ -67,3 +67,32 @@ S3     medium    Sum of squares saturates for index-level prices      Host scale
 S4     medium    Host cannot tell how many paths were left out of     Invalid count in the second reduction beat    bench ``branches`` (y0 = 100 job)
                  the sums                                             and in the result header
 =====  ========  ===================================================  ============================================  ==============================================
+
+3 Revision 2
+============
+
+Revision 2 (Magdalena-MCE Specification, section 8) was read against the
+requirements in the same way. The following table gives each hazard of the
+change and the test or run that covers it.
+
+=====  ========  ===================================================  ============================================  ==============================================
+Item   Severity  Failing case                                         Fix                                           Covered by
+=====  ========  ===================================================  ============================================  ==============================================
+V1     high      A job queued before a core reset starts on a lane    ``LANE_ENABLE`` resets to 0, so the job is    bench ``core_reset`` (job ahead of the mask
+                 that the firmware keeps out                          rejected with flags 0 and 4 until the mask    write: flags 0x0013, ``ERROR`` 0x3, ``JOBS``
+                                                                      is written                                    1); ``csr_tb`` reset values
+V2     high      Software cannot tell which reset value it faces      ``ID`` [7:0] gives the revision, 0x32         bench ``registers`` and ``both_resets``;
+                                                                                                                    ``csr_tb``
+V3     medium    The mask is lost or kept wrongly on one reset        ``LANE_ENABLE`` is a core register: 0 after   bench ``access_resets``, ``both_resets``,
+                 alone                                                a core reset, kept through a register reset   ``reg_reset``, ``random``; ``csr_tb``
+V4     medium    The first job after the mask write runs on the old   The mask is read at job start, after the      bench ``core_reset`` (job in the first cycle
+                 mask                                                 write is acknowledged                         after the acknowledge)
+V5     medium    The workload figure drops once firmware must write   The bench writes 0xFF before its timed        bench ``workload`` (671 a 1,000 cycles)
+                 the mask                                             window
+V6     high      A spare reconnection differs from the patched RTL    Reconnection derived from the 1.2 netlist     sign-off ``equiv`` and ``rtl`` on the
+                 in some state                                        and proved                                    revision's netlist (run 019)
+V7     high      The change moves a cell or touches a base layer      Spares only, no cell added, moved or          sign-off ``frozen`` (base layers) and its
+                                                                      resized                                       goals; GDS layer XOR (run 019)
+V8     medium    A gate on the core reset's fan-out costs setup or    Reset taken from a two-pin net in the bits'   sign-off ``slack`` and flat timing of the
+                 hold in the ``LANE_ENABLE`` bits                     own fan-in, spares within 28 um               revision (run 019)
+=====  ========  ===================================================  ============================================  ==============================================

@@ -497,3 +497,90 @@ the final lane from ``LANE_FINAL_RESULTS``, with the parasitics of the
 sign-off runs in ``build/signoff``. It stops when a file is missing, when a
 sign-off run did not judge the same final DEF, or when a group of registers
 is empty.
+
+12 Revision 2
+=============
+
+Revision 2 (release 1.3) is the release 1.2 top changed in metal only. Its
+registers differ as Magdalena-MCE Interface, section 3.3, lists: ``ID`` reads
+0x4D434532 and ``LANE_ENABLE`` resets to 0. The lane, the outline, the pins
+and their order, the clocks, the constraints and the timing budgets of
+sections 2 to 5 are those of release 1.2, and so are the scan chains of
+section 6, since no flip-flop changes. The views of section 9 are the same
+files for the lane. ``make views`` does not yet write the revision's top
+views.
+
+12.1 The change
+---------------
+
+``make rev2-top`` runs ``flow/mce_top/rev2.tcl`` on the last repair round's
+routed top. It finds the registers that change by name (``u_csr/rdata_q[0]``
+and ``[1]``, which load the ``ID`` bits, and the eight
+``u_core_regs/lane_enable_q`` bits), follows their D logic by query, and
+connects the nearest free spare gates, listed in the following table with
+their distance to the register that they feed. Each ``LANE_ENABLE`` bit takes
+an AND of the core reset and its old next state, made from whichever of the
+group's AND2, AO21, AO22, OA21 or OA22 is nearest. The core reset is taken
+from ``u_core_regs/_0208_``, a two-pin net in the bits' own fan-in.
+
+=============================  ========  ========  ==========================================
+Spare gate                     Cell      Distance  Function
+=============================  ========  ========  ==========================================
+``spare_register_block_2_nor2``  NOR2x1   1.9 um    ``ID`` bit 0: old terms NOR local load
+``spare_register_block_2_ao22``  AO22x1   5.5 um    ``ID`` bit 1: hold and read-data terms
+``spare_south_strip_0_nor2``     NOR2x1   37.2 um   ``ID`` bit 1: terms NOR the zero term
+``spare_south_strip_0_oa21``     OA21x2   3.0 um    ``LANE_ENABLE`` bit 0
+``spare_south_strip_0_oa22``     OA22x2   4.4 um    ``LANE_ENABLE`` bit 1
+``spare_south_strip_0_and2``     AND2x2   2.9 um    ``LANE_ENABLE`` bit 2
+``spare_south_strip_0_ao21``     AO21x1   6.0 um    ``LANE_ENABLE`` bit 3
+``spare_south_strip_0_ao22``     AO22x1   7.5 um    ``LANE_ENABLE`` bit 4
+``spare_south_strip_1_oa21``     OA21x2   28.3 um   ``LANE_ENABLE`` bit 5
+``spare_south_strip_1_and2``     AND2x2   27.7 um   ``LANE_ENABLE`` bit 6
+``spare_south_strip_1_oa22``     OA22x2   27.2 um   ``LANE_ENABLE`` bit 7
+=============================  ========  ========  ==========================================
+
+The 35 nets whose pins change lose their wires and are routed again on M2 to
+M4, the highest layer that any of them used. Fill, decap and every other
+wire stay. To clear the 75 violations of its first pass, the detailed router
+also moves the wires of 49 neighbouring nets, a few of them on M5 to M7, so
+84 nets differ from release 1.2.
+
+12.2 Masks and spare groups left
+--------------------------------
+
+An XOR of each GDS layer against the release 1.2 top (``make rev2-layers``)
+finds 12 layers changed, listed in the following table. The base layers, M1,
+V7, M8, V8 and M9 are unchanged, so revision 2 is 12 masks.
+
+=========  =========  =================
+Layer      Shapes     Area (um2)
+=========  =========  =================
+M2         399        5.36
+V1         129        0.04
+V2         671        0.22
+M3         441        2.73
+V3         264        0.11
+M4         143        4.28
+V4         28         0.02
+M5         19         0.58
+V5         10         0.01
+M6         8          0.32
+V6         6          0.01
+M7         3          0.08
+=========  =========  =================
+
+The spare gates left for a later change (``make audit-rev2``) are listed by
+place in the following table. Tie cells are not counted, and the lanes'
+groups are all free.
+
+=================  ======  ======  ====  ====
+Place              Groups  Gates   Used  Left
+=================  ======  ======  ====  ====
+register block     3       45      2     43
+south strip        12      180     9     171
+central channel    12      180     0     180
+=================  ======  ======  ====  ====
+
+Two of the three register-block groups and ten of the twelve south-strip
+groups are untouched. A later change to the ``reg_clk`` registers has the
+NOR2 of group 2 used, and the next NOR2 is 55 um away in group 1.
