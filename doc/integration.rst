@@ -583,4 +583,5 @@ central channel    12      180     0     180
 
 Two of the three register-block groups and ten of the twelve south-strip
 groups are untouched. A later change to the ``reg_clk`` registers has the
-NOR2 of group 2 used, and the next NOR2 is 55 um away in group 1.
+NOR2 of group 2 used, and the next NOR2 of the register block is about
+60 um away in group 1.

@@ -514,3 +514,43 @@ The long-job bench (section 2.5) ran outside them, at commit c32bce2's RTL,
 which the later commits leave unchanged. The four unit-bench runners with
 ``--faults`` ran at commit 954dcef (section 3). The bench time was not
 measured on a quiet machine (34 s on a shared one).
+
+9 Revision 2
+============
+
+The benches of revision 2 are the released benches with the patch
+``eco/rev2/tests.patch``, which the build applies to a copy of the source
+with the RTL patch. The engine testbench boots every run as firmware does:
+after the first reset of both domains it reads ``STATUS`` until bit 16 is 0,
+checks that ``LANE_ENABLE`` reads 0 and writes 0xFF. The random generator's
+state is kept across these accesses, so each seed sends the jobs that it
+sent on release 1.2. The checks that the patch adds are listed in the
+following table.
+
+=======================  ==============================================================
+Run                      Revision 2 check
+=======================  ==============================================================
+``registers``            ``ID`` reads 0x4D434532, also at byte offset 3
+``core_reset``           ``LANE_ENABLE`` reads 0 after every core reset; a job sent in the
+                         first core cycle after the reset, before the mask write, gives
+                         flags 0x0013, ``ERROR`` 0x3 and ``JOBS`` 1; a job sent in the
+                         first ``reg_clk`` cycle after the mask write's acknowledge runs
+``reg_reset``            ``LANE_ENABLE`` keeps 0x77 through a register reset
+``both_resets``          ``LANE_ENABLE`` reads 0 after each release order and after nested
+                         resets; ``ID`` in the first cycle after both resets
+``access_resets``        ``LANE_ENABLE`` reads 0 right after a core reset and 6 cycles later
+``random``               the mask reads 0 after a core reset in traffic and is written back
+``workload``             0xFF written at boot, before the timed window: 671 path steps per
+                         1,000 cycles, with the jobs' cycle counts of release 1.2
+``csr_tb`` (unit)        reset values, the ``lane_enable`` output after core resets, and
+                         ``LANE_ENABLE`` unchanged after each register reset
+=======================  ==============================================================
+
+Every run of the patched bench passes on the patched RTL in Verilator and
+in the four-state simulator, and so does ``csr_tb``. Against the release 1.2
+RTL every run of the patched bench fails, and ``csr_tb`` gives 113 errors.
+The bench's 13 planted faults are still caught with the patched bench on
+the revision 2 RTL. Three checks are weak: the job sent after the mask write
+and the mask kept through a register reset pass on release 1.2 too, since
+neither is a revision 2 fact, and the ``random`` run of the sign-off list
+(seed 1) does not reach a core reset in traffic (seeds 3 and 6 do).
