@@ -29,3 +29,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 017,mce_top,sign-off,0.0178,0.000,0.0108,,0,3940,27721,"same run; 27 spare groups (55.5 um2) and 23,649 decap cells; rounds 73/12/1/0 slew pins, 10 hold buffers in round 1; SIGNOFF PASS; flat setup -0.3 ps with the timer's joint gate inputs, +25.2 ps with inputs timed one by one (ca2581d), hold +37.8 (SS) +11.1 (FF)"
 018,mce_lane,sign-off,0.0319,0.000,0.0117,,0,8210,57041,"make signoff SIGNOFF_RELEASE=1 from a clean checkout of the v1.2 tag (0973786); layouts as run 017; release whole run SIGNOFF PASS; record 18/18"
 018,mce_top,sign-off,0.0178,0.000,0.0108,,0,3940,27721,"same run; layouts as run 017; release whole run SIGNOFF PASS; record 19/19; own checks pass in the same call, flat setup +25.2 ps, hold +37.8 (SS) +11.1 (FF)"
+019,mce_top_rev2,sign-off,0.0178,0.000,0.0108,,,3940,27721,"revision 2 in metal on run 018's top: 11 spare gates, 0 cells added/removed/moved/resized, 84 nets rerouted, 12 masks (M2-M7, V1-V6); trial run of logic, layout and timing PASS; whole run recording"
