@@ -209,7 +209,8 @@ copy), ``make test`` in a clean clone of commit 109495f passed 24 of 24 in
 run's whole sign-off at 10 jobs, so the time is longer than on an idle
 machine; the revision's function sign-off took 237 s and its unit benches
 ended at 19:59, before the top's function sign-off at 20:37, which still
-sets the length.
+sets the length. A clean clone of commit 3552536 then passed 24 of 24 in
+19 min 54 s (the whole .ci/run 20 min 0 s), again beside the whole run's DRC.
 
 8 Not Run
 =========
