@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
-# views.mk   Hand-off views of both levels from their final layouts
+# views.mk   Hand-off views of every level from its final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-mce_lane views-mce_top
+# Three levels: the lane, the release 1.2 top and the revision 2 top. The
+# revision is a level of its own (its files are named mce_top_rev2) whose
+# design is still the cell mce_top, drawn on the release 1.2 base layers.
+
+.PHONY: views views-mce_lane views-mce_top views-mce_top_rev2
 
 LANE_FINAL_RESULTS ?= $(LANE_RESULTS)
 TOP_FINAL_RESULTS  ?= $(TOP)/flow/results/asap7/mce_top/eco3
@@ -20,19 +24,26 @@ VIEW_ROLE_SS := slow
 VIEW_ROLE_TT := typical
 VIEW_ROLE_FF := fast
 
-VIEW_FINAL_mce_lane = $(LANE_FINAL_RESULTS)
-VIEW_FINAL_mce_top  = $(TOP_FINAL_RESULTS)
-VIEW_SDC_mce_lane   = $(LANE_SDC)
-VIEW_SDC_mce_top    = $(TOP_SDC)
+VIEW_FINAL_mce_lane      = $(LANE_FINAL_RESULTS)
+VIEW_FINAL_mce_top       = $(TOP_FINAL_RESULTS)
+VIEW_FINAL_mce_top_rev2  = $(REV2_RESULTS)
+VIEW_SDC_mce_lane        = $(LANE_SDC)
+VIEW_SDC_mce_top         = $(TOP_SDC)
+VIEW_SDC_mce_top_rev2    = $(TOP_SDC)
+
+# The design (module, macro and top cell) that each level's views hold
+VIEW_DESIGN_mce_lane     := mce_lane
+VIEW_DESIGN_mce_top      := mce_top
+VIEW_DESIGN_mce_top_rev2 := mce_top
 
 # Timing views of the blocks inside a level, by corner
-VIEW_BLOCKS_mce_top_slow     = $(LANE_VIEWS)/mce_lane_slow.lib
-VIEW_BLOCKS_mce_top_typical  = $(LANE_VIEWS)/mce_lane_typical.lib
-VIEW_BLOCKS_mce_top_fast     = $(LANE_VIEWS)/mce_lane_fast.lib
+$(foreach level,mce_top mce_top_rev2,$(foreach role,slow typical fast,\
+    $(eval VIEW_BLOCKS_$(level)_$(role) = $$(LANE_VIEWS)/mce_lane_$(role).lib)))
 
 # The cell placed in each level's GDS, and how many times
-VIEW_GDS_CHILD_mce_lane := fakeram_256x64 4
-VIEW_GDS_CHILD_mce_top  := mce_lane 8
+VIEW_GDS_CHILD_mce_lane      := fakeram_256x64 4
+VIEW_GDS_CHILD_mce_top       := mce_lane 8
+VIEW_GDS_CHILD_mce_top_rev2  := mce_lane 8
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -102,34 +113,38 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mce_lane/mce_lane_$(corner).lib) &: $(
 # Top timing views
 # ----------------------------------------------------------------------------
 
-TOP_VIEW_SDC := $(VIEWS_WORK)/mce_top/mce_top_views.sdc
-
-$(VIEWS_WORK)/mce_top/timing.key: $(VIEWS)/mce_top/mce_top_SS.spef $(VIEWS_WORK)/mce_lane/lane-views.key FORCE
-	$(call content_key,$(TOP_FINAL_RESULTS)/6_final.odb $< $(TOP_SDC) flow/views/timing.tcl $(LIB)/manifest.txt \
-	    $(KIT)/lib/NLDM/fakeram_256x64.lib $(foreach role,slow typical fast,$(VIEW_BLOCKS_mce_top_$(role))),$(TOP_FINAL_RESULTS))
-
-# $(call top_timing,corner)
+# $(call top_timing,level,corner)
 define top_timing
-	PLATFORM_DIR=$(KIT) VIEW_THREADS=$(VIEW_THREADS) VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(VIEWS)/mce_top/mce_top_SS.spef DESIGN_SDC=$(TOP_VIEW_SDC) \
-	    VIEW_LIBS="$(VIEW_LIBS_$(VIEW_ROLE_$(1))) $(VIEW_BLOCKS_mce_top_$(VIEW_ROLE_$(1)))" \
-	    VIEW_LIBRARY=mce_top_$(1) VIEW_LIB=$(VIEWS)/mce_top/mce_top_$(1).lib \
-	    $(call pnr_script,flow/views/timing.tcl,$(VIEWS_WORK)/mce_top/timing_$(1).log)
-	@grep -q "cell *( *\"\?mce_top\"\? *)" $(VIEWS)/mce_top/mce_top_$(1).lib \
-	    || (echo "views: mce_top_$(1).lib holds no mce_top cell"; false)
+	PLATFORM_DIR=$(KIT) VIEW_THREADS=$(VIEW_THREADS) VIEW_ODB=$(VIEW_FINAL_$(1))/6_final.odb \
+	    VIEW_SPEF=$(VIEWS)/$(1)/$(1)_SS.spef DESIGN_SDC=$(VIEWS_WORK)/$(1)/$(1)_views.sdc \
+	    VIEW_LIBS="$(VIEW_LIBS_$(VIEW_ROLE_$(2))) $(VIEW_BLOCKS_$(1)_$(VIEW_ROLE_$(2)))" \
+	    VIEW_LIBRARY=$(1)_$(2) VIEW_LIB=$(VIEWS)/$(1)/$(1)_$(2).lib \
+	    $(call pnr_script,flow/views/timing.tcl,$(VIEWS_WORK)/$(1)/timing_$(2).log)
+	@grep -q "cell *( *\"\?$(VIEW_DESIGN_$(1))\"\? *)" $(VIEWS)/$(1)/$(1)_$(2).lib \
+	    || (echo "views: $(1)_$(2).lib holds no $(VIEW_DESIGN_$(1)) cell"; false)
 
 endef
 
+# $(call top_timing_views,level)
 # One session for each corner, from an SDC without driving cells: the model
 # would count the clock port's driver into every arc. The corners share the
 # one RC set, so every session reads the SS parasitics.
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mce_top/mce_top_$(corner).lib) &: $(VIEWS_WORK)/mce_top/timing.key
-	$(call need_files,$(TOP_FINAL_RESULTS)/6_final.odb $(VIEW_BLOCKS_mce_top_slow) $(VIEW_BLOCKS_mce_top_typical) \
-	    $(VIEW_BLOCKS_mce_top_fast))
-	grep -v '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $(TOP_VIEW_SDC)
-	! grep -q set_driving_cell $(TOP_VIEW_SDC)
-	$(foreach corner,$(VIEW_CORNERS),$(call top_timing,$(corner)))
-	@grep -h "FLW-0946" $(VIEWS_WORK)/mce_top/timing_*.log
+define top_timing_views
+$(VIEWS_WORK)/$(1)/timing.key: $(VIEWS)/$(1)/$(1)_SS.spef $(VIEWS_WORK)/mce_lane/lane-views.key FORCE
+	$$(call content_key,$$(VIEW_FINAL_$(1))/6_final.odb $$< $$(VIEW_SDC_$(1)) flow/views/timing.tcl $$(LIB)/manifest.txt \
+	    $$(KIT)/lib/NLDM/fakeram_256x64.lib $$(foreach role,slow typical fast,$$(VIEW_BLOCKS_$(1)_$$(role))),$$(VIEW_FINAL_$(1)))
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) &: $(VIEWS_WORK)/$(1)/timing.key
+	$$(call need_files,$$(VIEW_FINAL_$(1))/6_final.odb $$(VIEW_BLOCKS_$(1)_slow) $$(VIEW_BLOCKS_$(1)_typical) \
+	    $$(VIEW_BLOCKS_$(1)_fast))
+	grep -v '^[[:space:]]*set_driving_cell' $$(VIEW_SDC_$(1)) > $(VIEWS_WORK)/$(1)/$(1)_views.sdc
+	! grep -q set_driving_cell $(VIEWS_WORK)/$(1)/$(1)_views.sdc
+	$$(foreach corner,$$(VIEW_CORNERS),$$(call top_timing,$(1),$$(corner)))
+	@grep -h "FLW-0946" $(VIEWS_WORK)/$(1)/timing_*.log
+
+endef
+
+$(foreach level,mce_top mce_top_rev2,$(eval $(call top_timing_views,$(level))))
 
 # ----------------------------------------------------------------------------
 # Views of each level
@@ -161,7 +176,7 @@ $(VIEWS_WORK)/$(1)/gds.key: FORCE
 $(VIEWS)/$(1)/$(1).gds: $(VIEWS_WORK)/$(1)/gds.key
 	@mkdir -p $$(dir $$@)
 	cp $$(VIEW_FINAL_$(1))/6_final.gds $$@.new
-	$$(call gds_check,$$@.new,$(1),$$(VIEW_GDS_CHILD_$(1)),$$(if $$(filter mce_top,$(1)),$$(LANE_FINAL_RESULTS)/6_final.gds))
+	$$(call gds_check,$$@.new,$(VIEW_DESIGN_$(1)),$$(VIEW_GDS_CHILD_$(1)),$$(if $$(filter mce_top%,$(1)),$$(LANE_FINAL_RESULTS)/6_final.gds))
 	mv $$@.new $$@
 
 # Abstract and parasitics
@@ -175,7 +190,7 @@ $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(cor
 	    VIEW_LEF=$(VIEWS)/$(1)/$(1).lef VIEW_SPEF=$(VIEWS)/$(1)/$(1)_SS.spef \
 	    $$(call pnr_script,flow/views/abstract.tcl,$(VIEWS_WORK)/$(1)/abstract.log)
 	@grep -h "FLW-0945" $(VIEWS_WORK)/$(1)/abstract.log
-	@grep -q "^MACRO $(1)$$$$" $(VIEWS)/$(1)/$(1).lef || (echo "views: $(1).lef holds no macro $(1)"; false)
+	@grep -q "^MACRO $(VIEW_DESIGN_$(1))$$$$" $(VIEWS)/$(1)/$(1).lef || (echo "views: $(1).lef holds no macro $(VIEW_DESIGN_$(1))"; false)
 	@grep -q "USE POWER" $(VIEWS)/$(1)/$(1).lef && grep -q "USE GROUND" $(VIEWS)/$(1)/$(1).lef \
 	    || (echo "views: $(1).lef has no supply pins"; false)
 	@grep -q "^\*D_NET" $(VIEWS)/$(1)/$(1)_SS.spef || (echo "views: $(1)_SS.spef holds no nets"; false)
@@ -189,7 +204,8 @@ $(VIEWS_WORK)/$(1)/netlist.key: FORCE
 
 $(VIEWS)/$(1)/$(1).v: $(VIEWS_WORK)/$(1)/netlist.key
 	@mkdir -p $$(dir $$@)
-	@grep -q "^module $(1)\b" $$(VIEW_FINAL_$(1))/6_final.v || (echo "views: no module $(1) in the final netlist"; false)
+	@grep -q "^module $(VIEW_DESIGN_$(1))\b" $$(VIEW_FINAL_$(1))/6_final.v \
+	    || (echo "views: no module $(VIEW_DESIGN_$(1)) in the final netlist of $(1)"; false)
 	@count=$$$$(grep -c "^ *SDFH" $$(VIEW_FINAL_$(1))/6_final.v); \
 	    test $$$$count -gt 0 || { echo "views: the final netlist of $(1) has no scan flops"; exit 1; }; \
 	    echo "$(1).v: $$$$count scan flops"
@@ -222,6 +238,6 @@ views-$(1): $$($(1)_FILES)
 
 endef
 
-$(foreach level,mce_lane mce_top,$(eval $(call level_views,$(level))))
+$(foreach level,mce_lane mce_top mce_top_rev2,$(eval $(call level_views,$(level))))
 
-views: views-mce_lane views-mce_top
+views: views-mce_lane views-mce_top views-mce_top_rev2
