@@ -407,11 +407,14 @@ have more free rows than the lanes.
 ================
 
 The views are written from the final layouts that ``make signoff`` leaves,
-by ``make views`` (or ``make views-mce_lane`` and ``make views-mce_top``),
-into one folder for each level (``build/views/mce_lane`` and
-``build/views/mce_top``). A view is written again only when the content of
-its inputs changes. They are listed in the following table, with LEVEL
-standing for ``mce_lane`` or ``mce_top``.
+by ``make views`` (or ``make views-mce_lane``, ``make views-mce_top`` and
+``make views-mce_top_rev2``), into one folder for each level
+(``build/views/mce_lane``, ``build/views/mce_top`` and
+``build/views/mce_top_rev2``). A view is written again only when the content
+of its inputs changes. They are listed in the following table, with LEVEL
+standing for ``mce_lane``, ``mce_top`` or ``mce_top_rev2``. The revision 2
+views hold the cell ``mce_top`` (module, macro and top cell) under the
+level's file names.
 
 =======================  ===================================  ==========================================
 View                     File                                 Content and source
@@ -437,7 +440,7 @@ Restricted library       library_manifest.txt,                the library script
                          library_removed.txt                  cells it removed
 =======================  ===================================  ==========================================
 
-The rule stops unless the top's GDS places ``mce_lane`` 8 times, drawn
+The rule stops unless each top's GDS places ``mce_lane`` 8 times, drawn
 exactly as in the lane's final GDS, and unless the lane's timing views were
 written from the final lane database. None of these files is committed.
 
@@ -506,9 +509,29 @@ registers differ as Magdalena-MCE Interface, section 3.3, lists: ``ID`` reads
 0x4D434532 and ``LANE_ENABLE`` resets to 0. The lane, the outline, the pins
 and their order, the clocks, the constraints and the timing budgets of
 sections 2 to 5 are those of release 1.2, and so are the scan chains of
-section 6, since no flip-flop changes. The views of section 9 are the same
-files for the lane. ``make views`` does not yet write the revision's top
-views.
+section 6, since no flip-flop changes. ``make views`` writes the revision's
+top views into ``build/views/mce_top_rev2`` (section 9); the lane's views are
+the same files for both revisions.
+
+Written by ``make views`` (commit 4703c4e) on the build of run 019, the
+revision's views compare with release 1.2's as follows. The LEF abstract is the same file. The GDS places the lanes 8
+times, drawn as in the lane's GDS, and differs in the layers of section
+12.2. The netlist holds the same 4,378 scan flops. In the Liberty files,
+beside the library name, the register port's arcs change with the new
+gates: at SS the setup of ``csr_addr`` to ``reg_clk`` grows by 28.2 ps (to
+at most 703 ps) and of ``csr_req`` by 20.9 ps, the clock-to-output of
+``csr_rdata[1]`` by 26.5 ps (to 346 ps on its first entry), and the
+minimum period of ``reg_clk`` by 21.1 ps; at FF the same arcs grow by up to
+13.8 ps. These stay far inside the register port's budgets of 5 ns against
+its 10 ns period (section 5.1). Every ``core_clk`` arc moves by at most
+0.63 ps at SS and 0.28 ps at FF, from the parasitics of the wires that
+moved. The SDC of each mode carries
+the same budgets, but counts the ``reg_clk`` ports from
+``u_csr/rdata_q[8]`` where release 1.2 counts from ``u_csr/rdata_q[30]``:
+the reference is the register nearest the mean arrival of the top's own
+registers (section 3.2), and the neighbouring wires' coupling moves that
+mean enough to choose another register. No clock net is among the 84 nets
+that differ.
 
 12.1 The change
 ---------------
