@@ -32,3 +32,20 @@ mce_top,setup_slack_ns,0.017786
 mce_top,synth_cells,14100
 mce_top,timed_endpoints,21572
 mce_top,wire_length_um,810119
+mce_top_rev2,bench_cycles,6159
+mce_top_rev2,bench_path_steps_per_kcycle,671
+mce_top_rev2,bench_window_end_ns,6718
+mce_top_rev2,bench_window_start_ns,1521
+mce_top_rev2,cell_area_um2,3939.63
+mce_top_rev2,core_area_um2,103186
+mce_top_rev2,die_area_um2,190114
+mce_top_rev2,excepted_endpoints,328
+mce_top_rev2,exceptions,8
+mce_top_rev2,hold_slack_ns,0.010779
+mce_top_rev2,max_delays_ns,11.25
+mce_top_rev2,period_ns,1.25
+mce_top_rev2,power_mw,233.355
+mce_top_rev2,setup_slack_ns,0.017806
+mce_top_rev2,synth_cells,14078
+mce_top_rev2,timed_endpoints,21572
+mce_top_rev2,wire_length_um,810516
