@@ -546,21 +546,21 @@ an AND of the core reset and its old next state, made from whichever of the
 group's AND2, AO21, AO22, OA21 or OA22 is nearest. The core reset is taken
 from ``u_core_regs/_0208_``, a two-pin net in the bits' own fan-in.
 
-=============================  ========  ========  ==========================================
-Spare gate                     Cell      Distance  Function
-=============================  ========  ========  ==========================================
-``spare_register_block_2_nor2``  NOR2x1   1.9 um    ``ID`` bit 0: old terms NOR local load
-``spare_register_block_2_ao22``  AO22x1   5.5 um    ``ID`` bit 1: hold and read-data terms
-``spare_south_strip_0_nor2``     NOR2x1   37.2 um   ``ID`` bit 1: terms NOR the zero term
-``spare_south_strip_0_oa21``     OA21x2   3.0 um    ``LANE_ENABLE`` bit 0
-``spare_south_strip_0_oa22``     OA22x2   4.4 um    ``LANE_ENABLE`` bit 1
-``spare_south_strip_0_and2``     AND2x2   2.9 um    ``LANE_ENABLE`` bit 2
-``spare_south_strip_0_ao21``     AO21x1   6.0 um    ``LANE_ENABLE`` bit 3
-``spare_south_strip_0_ao22``     AO22x1   7.5 um    ``LANE_ENABLE`` bit 4
-``spare_south_strip_1_oa21``     OA21x2   28.3 um   ``LANE_ENABLE`` bit 5
-``spare_south_strip_1_and2``     AND2x2   27.7 um   ``LANE_ENABLE`` bit 6
-``spare_south_strip_1_oa22``     OA22x2   27.2 um   ``LANE_ENABLE`` bit 7
-=============================  ========  ========  ==========================================
+===============================  ======  ========  ======================================
+Spare gate                       Cell    Distance  Function
+===============================  ======  ========  ======================================
+``spare_register_block_2_nor2``  NOR2x1  1.9 um    ``ID`` bit 0: old terms NOR local load
+``spare_register_block_2_ao22``  AO22x1  5.5 um    ``ID`` bit 1: hold and read-data terms
+``spare_south_strip_0_nor2``     NOR2x1  37.2 um   ``ID`` bit 1: terms NOR the zero term
+``spare_south_strip_0_oa21``     OA21x2  3.0 um    ``LANE_ENABLE`` bit 0
+``spare_south_strip_0_oa22``     OA22x2  4.4 um    ``LANE_ENABLE`` bit 1
+``spare_south_strip_0_and2``     AND2x2  2.9 um    ``LANE_ENABLE`` bit 2
+``spare_south_strip_0_ao21``     AO21x1  6.0 um    ``LANE_ENABLE`` bit 3
+``spare_south_strip_0_ao22``     AO22x1  7.5 um    ``LANE_ENABLE`` bit 4
+``spare_south_strip_1_oa21``     OA21x2  28.3 um   ``LANE_ENABLE`` bit 5
+``spare_south_strip_1_and2``     AND2x2  27.7 um   ``LANE_ENABLE`` bit 6
+``spare_south_strip_1_oa22``     OA22x2  27.2 um   ``LANE_ENABLE`` bit 7
+===============================  ======  ========  ======================================
 
 The 35 nets whose pins change lose their wires and are routed again on M2 to
 M4, the highest layer that any of them used. Fill, decap and every other
@@ -608,3 +608,30 @@ Two of the three register-block groups and ten of the twelve south-strip
 groups are untouched. A later change to the ``reg_clk`` registers has the
 NOR2 of group 2 used, and the next NOR2 of the register block is about
 60 um away in group 1.
+
+12.3 Figures
+------------
+
+Revision 2 was signed off by the release bars with both release 1.2
+levels in one ``make signoff`` from a clean checkout (run 020). Its figures
+differ from release 1.2's top as listed in the following table; every
+other figure of sections 3 to 7 is the same.
+
+==============================  =================  =================
+Figure                          Release 1.2        Revision 2
+==============================  =================  =================
+Setup, worst (SS)               +17.8 ps           +17.8 ps
+Hold, worst (FF)                +10.8 ps           +10.8 ps
+``LANE_ENABLE`` setup (SS)      +675.4 ps          +524.8 ps
+``LANE_ENABLE`` hold (FF)       +44.4 ps           +59.6 ps
+``ID`` bits setup (SS)          +4,149.0 ps        +4,054.9 ps
+``ID`` bits hold (FF)           +50.3 ps           +34.8 ps
+Power                           233.36 mW          233.35 mW
+Static drop                     1.76%              1.76%
+Wire length                     810,119 um         810,516 um
+Masks changed                   (base)             12
+==============================  =================  =================
+
+The worst setup and hold ends are those of release 1.2 and lie away from
+the change. The register port's timing views differ as this section's
+opening lists.

@@ -3,9 +3,9 @@
    019-revision-2-metal-change.rst   Revision 2 in metal on release 1.2
    ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Run 019: Revision 2 in Metal on the Release 1.2 Top
-==================================================
+===================================================
 
 1 Result
 ========
