@@ -34,7 +34,8 @@ is +17.8 ps at SS and hold +10.8 ps at FF, both on the paths of release 1.2.
 This is not yet release 1.3. The one ``make signoff`` from a clean checkout
 that rebuilds both release 1.2 levels and revision 2 was not run, so the
 rebuilt release 1.2 DEFs were not compared with run 018's; ``make views``
-does not yet write the revision's top views; and nothing is tagged.
+does not yet write the revision's top views; and nothing is tagged. Run
+020 closes all three.
 
 2 The Change
 ============

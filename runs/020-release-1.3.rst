@@ -242,6 +242,13 @@ threads) still ran: the runner read 20 min 34 s (the whole ``.ci/run``
 length (1,117 s); the revision's top unit benches, which wait for its
 threads, ended 2 min after it.
 
+A second clean clone of the same commit, started at 22:17 on the machine
+with nothing else running, passed 24 of 24 in 16 min 56 s by the runner
+(the whole ``.ci/run`` 17 min 3 s), processor time 11,494 s: within the
+20-minute aim with revision 2's three steps. The top's function sign-off
+took 920 s, the revision's 225 s, and its top unit benches ended at
+16:56.
+
 
 8 Not Run or Open
 =================
@@ -255,3 +262,10 @@ threads, ended 2 min after it.
   of 220 in the lane).
 * The recording run of revision 2 left out DRC; the release run here ran it.
 * The kit gives no capacitance for its decap cells.
+* One clean run of a single commit without the fast-forward of section 1;
+  it would take about five hours more and was not repeated.
+* ``make rev2-paths`` is not one of the revision's own-check targets that
+  ``make signoff`` calls; it ran after it in the same build.
+* The tags ``v1.0`` and ``v1.1`` are not in this repository, and the
+  commits that they mark are not recorded, so they were not made again;
+  ``v1.2`` was set on commit 0973786, which run 018 records as its tag.
