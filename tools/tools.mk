@@ -21,6 +21,9 @@ export PNR_HOLD_ARGS = -hold_missed_only
 export PNR_TIMER_SETTINGS = $(CURDIR)/tools/pnr_timer_settings.tcl
 PNR_FLAT_TIMING = tools/pnr_flat_timing.tcl
 
+# Routing layers of single nets (net_layers), for the revision's change
+export PNR_NET_LAYERS = $(CURDIR)/tools/pnr_net_layers.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
