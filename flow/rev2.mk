@@ -59,14 +59,29 @@ REV2_RESULTS  = $(call ECO_RESULTS,$(REV2_VARIANT))
 REV2_FINAL    = $(REV2_RESULTS)/6_final.gds
 REV2_CHANGES := $(TOP)/layout/rev2_changes.txt
 
+# The change in three sessions: the edit on the release database, the route
+# of the changed nets with every other net held as special wiring, and the
+# splice of their wires into the edited database. The changed nets are routed
+# on REV2_SIGNAL_LAYERS alone, which sets the masks that the change takes.
+REV2_SIGNAL_LAYERS := M2-M3
+REV2_SCRIPTS := flow/mce_top/rev2.tcl flow/mce_top/rev2_route.tcl flow/mce_top/rev2_splice.tcl \
+                $(PNR_NET_LAYERS)
+
 $(TOP)/rev2.key: $(TOP_LAST_FINAL) FORCE
-	$(call content_key,$(TOP)/$(TOP_ECO_LAST).key flow/mce_top/rev2.tcl,$(TOP_ECO_LAST))
+	$(call content_key,$(TOP)/$(TOP_ECO_LAST).key $(REV2_SCRIPTS),$(TOP_ECO_LAST) $(REV2_SIGNAL_LAYERS))
+
+REV2_RUN = $(TOP_FLOW_RUN) FLOW_VARIANT=$(REV2_VARIANT) REV2_SOURCE=$(TOP_ECO_LAST) \
+           REV2_REPORT=$(abspath $(REV2_CHANGES)) REV2_SIGNAL_LAYERS=$(REV2_SIGNAL_LAYERS) run
 
 $(REV2_RESULTS)/6_1_fill.odb: $(TOP)/rev2.key
-	$(TOP_FLOW_RUN) FLOW_VARIANT=$(REV2_VARIANT) REV2_SOURCE=$(TOP_ECO_LAST) REV2_REPORT=$(abspath $(REV2_CHANGES)) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/mce_top/rev2.tcl RUN_LOG_NAME_STEM=6_0_rev2 \
-	    > $(TOP)/layout/rev2.log 2>&1 || (tail -30 $(TOP)/layout/rev2.log; rm -f $@; false)
-	@grep -h "FLW-09[78][0-9]\|DRT-0199" $(TOP)/layout/rev2.log | tail -20
+	@rm -f $@
+	$(REV2_RUN) RUN_SCRIPT=$(CURDIR)/flow/mce_top/rev2.tcl RUN_LOG_NAME_STEM=6_0_rev2 \
+	    > $(TOP)/layout/rev2.log 2>&1 || (tail -30 $(TOP)/layout/rev2.log; false)
+	$(REV2_RUN) RUN_SCRIPT=$(CURDIR)/flow/mce_top/rev2_route.tcl RUN_LOG_NAME_STEM=6_0_rev2_route \
+	    > $(TOP)/layout/rev2_route.log 2>&1 || (tail -30 $(TOP)/layout/rev2_route.log; false)
+	$(REV2_RUN) RUN_SCRIPT=$(CURDIR)/flow/mce_top/rev2_splice.tcl RUN_LOG_NAME_STEM=6_0_rev2_splice \
+	    > $(TOP)/layout/rev2_splice.log 2>&1 || (tail -30 $(TOP)/layout/rev2_splice.log; rm -f $@; false)
+	@grep -h "FLW-09[789][0-9]\|DRT-0199" $(TOP)/layout/rev2.log $(TOP)/layout/rev2_route.log $(TOP)/layout/rev2_splice.log | tail -30
 
 $(REV2_FINAL): $(REV2_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW_RUN) FLOW_VARIANT=$(REV2_VARIANT) do-6_report do-gds > $(TOP)/layout/rev2_finish.log 2>&1 \
@@ -119,12 +134,17 @@ xcheck-rev2: $(REV2_FINAL) $(REV2_DESIGN) | lib
 flat-timing-rev2: $(REV2_FINAL)
 	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=$(REV2_VARIANT) FLAT_TIMING=$(TOP)/flat-$(REV2_VARIANT)
 
-# Mask layers that differ from the release 1.2 top, by an XOR of each layer
+# Mask layers that differ from the release 1.2 top, by an XOR of each layer;
+# it fails if any but the change's masks differs. Sign-off's frozen check
+# counts a V1 via's landing on M1 as a change of M1, where the landing lies
+# inside the pin; this check judges the M1 mask itself.
 REV2_LAYERS := $(TOP)/layout/rev2_layers.txt
+REV2_MASKS  := V1 M2 V2 M3
 
 $(REV2_LAYERS): $(REV2_FINAL) $(TOP_LAST_FINAL) scripts/gds_layer_diff.py
+	@rm -f $@
 	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --before $(TOP_LAST_FINAL) --after $(REV2_FINAL) \
-	    --names $(KIT)/KLayout/asap7.lyp --threads 4 --out $@
+	    --names $(KIT)/KLayout/asap7.lyp --threads 4 --allow $(REV2_MASKS) --out $@.new && mv $@.new $@
 
 rev2-layers: $(REV2_LAYERS)
 

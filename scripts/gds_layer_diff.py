@@ -16,6 +16,8 @@ parser.add_argument("--after", required=True)
 parser.add_argument("--names", help="layer properties file that names the layers")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--out", required=True)
+parser.add_argument("--allow", nargs="*",
+                    help="the only layers, by name (M2, V1), that may differ; any other that differs fails")
 args = parser.parse_args()
 
 # Layer names from the kit's layer properties, "19 / 0 M1 drawing"
@@ -48,6 +50,7 @@ store = db.DeepShapeStore()
 store.threads = args.threads
 rows = []
 changed = []
+outside = []
 for layer, datatype in layers:
     regions = []
     for layout in (before, after):
@@ -63,10 +66,17 @@ for layer, datatype in layers:
     rows.append(f"{layer:>4}/{datatype:<4} {name:<18} {shapes:>9} {area:>14.4f}")
     if shapes:
         changed.append(f"{layer}/{datatype} {name}".strip())
+        if args.allow is not None and (not name or name.split()[0] not in args.allow):
+            outside.append(f"{layer}/{datatype} {name}".strip())
 
 with open(args.out, "w") as report:
     report.write(f"# {args.before} against {args.after}\n")
     report.write(f"{'layer':<9} {'name':<18} {'xor shapes':>9} {'xor area um2':>14}\n")
     report.write("\n".join(rows) + "\n")
     report.write(f"# {len(changed)} of {len(layers)} layers differ: {', '.join(changed) or 'none'}\n")
+    if args.allow is not None:
+        verdict = f"FAIL, {', '.join(outside)} outside" if outside else "pass"
+        report.write(f"# layers that may differ: {' '.join(args.allow) or 'none'}: {verdict}\n")
 print(f"gds_layer_diff: {len(changed)} of {len(layers)} layers differ: {', '.join(changed) or 'none'}")
+if outside:
+    sys.exit(f"gds_layer_diff: {', '.join(outside)} differ, and only {' '.join(args.allow)} may")

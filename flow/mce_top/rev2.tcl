@@ -1,18 +1,19 @@
 # ----------------------------------------------------------------------------
-# rev2.tcl   Revision 2 in metal on the routed release 1.2 top
+# rev2.tcl   Revision 2 in metal on the routed release 1.2 top: the edit
 # ----------------------------------------------------------------------------
+
+# The change is made in three sessions. This one joins the spare gates on the
+# routed release 1.2 database and takes the wires off the nets whose pins
+# change; rev2_route.tcl routes those nets alone, in a session read from the
+# DEF in which every other net is held as special wiring; rev2_splice.tcl
+# puts the new wires into this session's database. So the router can move no
+# wire that the change does not own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(REV2_SOURCE)/6_final.odb ../$::env(REV2_SOURCE)/6_final.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-
-# The router keeps every wire that is not destroyed below. The nets that the
-# change touches had no wire above M4, so new wires stay at M4 and below, to
-# keep the change off the upper masks.
-set_routing_layers -signal M2-M4
-global_route -start_incremental
 
 # Every cell's master and place, to show at the end that none changed
 set before [dict create]
@@ -173,6 +174,7 @@ proc nearest_spare {functions target} {
 
 set touched [dict create]
 set held_nets {}
+set left_pins [dict create]
 
 proc touch {net} {
     global touched
@@ -196,6 +198,7 @@ proc reconnect {inst pin net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
+        dict lappend ::left_pins [$old getName] $iterm
         $iterm disconnect
     }
     $iterm connect $net
@@ -373,29 +376,293 @@ foreach net $held_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Route
+# Nets to route, and checks
 # ----------------------------------------------------------------------------
 
-# Only the nets whose pins changed lose their wires; fill, decap and every
-# other wire stay
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# A net that the change alters keeps the part of its wire that still joins
+# the pins it keeps: only the branches that led to pins that left it are cut,
+# back to where they leave the rest. A net left with fewer than two pins loses
+# its wire. New nets have none. Fill, decap and every other wire stay.
+#
+# The wire is read as the router wrote it, one segment, via or patch a path.
+# Each element is {seg LAYER X1 Y1 EXT1 X2 Y2 EXT2}, {via LAYER X Y VIA} with
+# LAYER the one it was drawn from, or {rect LAYER X Y DX1 DY1 DX2 DY2}.
+proc wire_elements {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set elements {}
+    set layer ""
+    set last ""
+    set ids [dict create]
+    while 1 {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op == $::odb::dbWireDecoder_PATH} {
+            set layer [$decoder getLayer]
+            set last ""
+        } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+            lassign [dict get $ids [$decoder getJunctionValue]] layer last
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            if {$op == $::odb::dbWireDecoder_POINT} {
+                set point [list {*}[$decoder getPoint] ""]
+            } else {
+                set point [$decoder getPoint_ext]
+            }
+            if {$last ne ""} {
+                lappend elements [list seg [$layer getName] {*}$last {*}$point]
+            }
+            set last $point
+            dict set ids [$decoder getJunctionId] [list $layer $last]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            lappend elements [list via [$layer getName] [lindex $last 0] [lindex $last 1] $via]
+            set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            dict set ids [$decoder getJunctionId] [list $layer $last]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            lappend elements [list rect [$layer getName] [lindex $last 0] [lindex $last 1] {*}[$decoder getRect]]
+        } else {
+            utl::error FLW 960 "net [plain_name $net]: wire step $op is not one that this script reads"
+        }
+    }
+    return $elements
+}
+
+# The metal of an element, as boxes {LAYER X1 Y1 X2 Y2}: a segment or a via's
+# landing as wide as the layer's wire, a patch as drawn
+proc half_width {name} {
+    return [expr {[[[[ord::get_db] getTech] findLayer $name] getWidth] / 2}]
+}
+
+proc element_boxes {element} {
+    lassign $element kind layer x y
+    switch $kind {
+        seg {
+            lassign $element - - x1 y1 - x2 y2
+            set h [half_width $layer]
+            return [list [list $layer [expr {min($x1, $x2) - $h}] [expr {min($y1, $y2) - $h}] \
+                                      [expr {max($x1, $x2) + $h}] [expr {max($y1, $y2) + $h}]]]
+        }
+        via {
+            set via [lindex $element 4]
+            set boxes {}
+            foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
+                set h [half_width [$end getName]]
+                lappend boxes [list [$end getName] [expr {$x - $h}] [expr {$y - $h}] [expr {$x + $h}] [expr {$y + $h}]]
+            }
+            return $boxes
+        }
+        rect {
+            lassign $element - - - - dx1 dy1 dx2 dy2
+            return [list [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]]
+        }
     }
 }
-utl::info FLW 980 "[dict size $used] spare gates used, [dict size $touched] nets to route again: [join [lsort [dict keys $touched]] {, }]"
 
-global_route -end_incremental
-
-detailed_route {*}$::env(DETAILED_ROUTE_ARGS)
-if {[detailed_route_num_drvs] > 0} {
-    utl::error FLW 981 "[detailed_route_num_drvs] routing violations left"
+proc boxes_meet {boxes_a boxes_b} {
+    foreach ra $boxes_a {
+        lassign $ra la ax1 ay1 ax2 ay2
+        foreach rb $boxes_b {
+            lassign $rb lb bx1 by1 bx2 by2
+            if {$la eq $lb && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
-# ----------------------------------------------------------------------------
-# Checks and results
-# ----------------------------------------------------------------------------
+# A pin's shapes, as boxes
+proc pin_boxes {iterm} {
+    set boxes {}
+    foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+# The pins among those given whose metal an element's metal meets
+proc lands_on {boxes pins} {
+    set found {}
+    dict for {iterm shapes} $pins {
+        if {[boxes_meet $boxes $shapes]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc write_elements {net elements} {
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set tech [[ord::get_db] getTech]
+    foreach element $elements {
+        lassign $element kind layer x y
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        switch $kind {
+            seg {
+                lassign $element - - x1 y1 e1 x2 y2 e2
+                $encoder addPoint $x1 $y1 {*}$e1
+                $encoder addPoint $x2 $y2 {*}$e2
+            }
+            via {
+                $encoder addPoint $x $y
+                set via [lindex $element 4]
+                if {[string match *dbTechVia* $via]} {
+                    $encoder addTechVia $via
+                } else {
+                    $encoder addVia $via
+                }
+            }
+            rect {
+                $encoder addPoint $x $y
+                $encoder addRect {*}[lrange $element 4 7]
+            }
+        }
+    }
+    $encoder end
+}
+
+# Whether the given elements stay one piece without element i: a via that
+# lands on a pin that left may sit where the wires that it joins meet anyway
+proc joined_without {i elements live boxes} {
+    set seen [list [lindex $elements 0]]
+    set frontier $seen
+    while {[llength $frontier]} {
+        set k [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach j $live {
+            if {$j != $i && $j ni $seen && [boxes_meet [lindex $boxes $k] [lindex $boxes $j]]} {
+                lappend seen $j
+                lappend frontier $j
+            }
+        }
+    }
+    foreach j $elements {
+        if {$j ni $seen} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set kept_report {}
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength [$net getBTerms]]} {
+        utl::error FLW 961 "net [plain_name $net] reaches a port, which this script does not cut"
+    }
+    foreach iterm $pins {
+        if {![string match CORE* [[[$iterm getInst] getMaster] getType]]} {
+            utl::error FLW 961 "net [plain_name $net] reaches a block's pin, which this script does not cut"
+        }
+    }
+    set left [dict create]
+    if {[dict exists $left_pins $name]} {
+        foreach iterm [dict get $left_pins $name] {
+            dict set left $iterm [pin_boxes $iterm]
+        }
+    }
+    set staying [dict create]
+    foreach iterm $pins {
+        dict set staying $iterm [pin_boxes $iterm]
+    }
+    set elements [wire_elements $net]
+    if {[llength $pins] < 2} {
+        odb::dbWire_destroy [$net getWire]
+        lappend kept_report [format "%-34s %3d of %3d wire elements kept (%d pin left)" [plain_name $net] 0 [llength $elements] [llength $pins]]
+        continue
+    }
+
+    # Elements on a pin that stays hold; every other element that meets one
+    # other element or none goes, and so does one on a pin that left whose
+    # neighbours meet without it, until none does. That cuts each branch to a
+    # pin that left back to where it leaves the rest.
+    set boxes {}
+    set anchors [dict create]
+    set live {}
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+        lappend boxes [element_boxes [lindex $elements $i]]
+        if {[llength [lands_on [lindex $boxes $i] $staying]]} {
+            dict set anchors $i 1
+        }
+        lappend live $i
+    }
+    set pruning 1
+    while {$pruning} {
+        set pruning 0
+        set next {}
+        foreach i $live {
+            if {[dict exists $anchors $i]} {
+                lappend next $i
+                continue
+            }
+            set neighbours {}
+            foreach j $live {
+                if {$i != $j && [boxes_meet [lindex $boxes $i] [lindex $boxes $j]]} {
+                    lappend neighbours $j
+                }
+            }
+            if {[llength $neighbours] <= 1
+                    || ([llength [lands_on [lindex $boxes $i] $left]] && [joined_without $i $neighbours $live $boxes])} {
+                set pruning 1
+            } else {
+                lappend next $i
+            }
+        }
+        set live $next
+    }
+
+    # What is kept touches no pin that left, and is one piece
+    set reached [dict create]
+    foreach i $live {
+        if {[llength [lands_on [lindex $boxes $i] $left]]} {
+            set pin [lindex [lands_on [lindex $boxes $i] $left] 0]
+            utl::error FLW 962 "net [plain_name $net]: the wire kept, [lindex $elements $i], still meets [plain_name [$pin getInst]]/[[$pin getMTerm] getName], which left the net ([dict get $left $pin])"
+        }
+        foreach iterm [lands_on [lindex $boxes $i] $staying] {
+            dict set reached $iterm 1
+        }
+    }
+    if {[llength $live]} {
+        set seen [list [lindex $live 0]]
+        set frontier $seen
+        while {[llength $frontier]} {
+            set i [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            foreach j $live {
+                if {$j ni $seen && [boxes_meet [lindex $boxes $i] [lindex $boxes $j]]} {
+                    lappend seen $j
+                    lappend frontier $j
+                }
+            }
+        }
+        if {[llength $seen] != [llength $live]} {
+            utl::error FLW 962 "net [plain_name $net]: the wire kept falls apart"
+        }
+    }
+    set kept {}
+    foreach i $live {
+        lappend kept [lindex $elements $i]
+    }
+    if {[llength $kept]} {
+        write_elements $net $kept
+    } else {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend kept_report [format "%-34s %3d of %3d wire elements kept, %d of %d pins joined, %d pins left" \
+        [plain_name $net] [llength $kept] [llength $elements] [dict size $reached] [llength $pins] [dict size $left]]
+}
+foreach line $kept_report {
+    utl::info FLW 963 $line
+}
+
+utl::info FLW 980 "[dict size $used] spare gates used, [dict size $touched] nets to route again: [join [lsort [dict keys $touched]] {, }]"
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -413,18 +680,14 @@ utl::info FLW 983 "every cell kept its master and place"
 set report [open $::env(REV2_REPORT) w]
 puts $report "# spare gates used (cell, master, distance to the register it feeds)"
 puts $report [join $spare_report \n]
-puts $report "# nets routed again"
-puts $report [join [lsort [dict keys $touched]] \n]
+puts $report "# nets routed again, with the part of their wire that they keep"
+puts $report [join [lsort $kept_report] \n]
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+# The nets to route, by their names in the database, for the next sessions
+set names [open $::env(RESULTS_DIR)/6_0_rev2_nets.txt w]
+puts $names [join [lsort [dict keys $touched]] \n]
+close $names
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_rev2.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_rev2.spef
-    utl::info FLW 984 [format "rev2 %s: setup %.1f ps, hold %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
+orfs_write_db $::env(RESULTS_DIR)/6_0_rev2_edit.odb
+write_def $::env(RESULTS_DIR)/6_0_rev2_edit.def

@@ -57,7 +57,8 @@ TOP_PICTURE := $(TOP)/layout/mce_top_placed.png
 # Scripts that only read the placed top stay out of the key
 TOP_FLOW_FILES = $(filter-out %/decap.tcl %/top.mk %/lane_views.tcl %/picture.tcl %/ir_estimate.tcl %/bad_floorplan.tcl \
                    %/backend.mk %/cts.tcl %/cts_repair.tcl %/grt_repair.tcl %/fill.tcl %/final_rc.tcl \
-                   %/final_timing.tcl %/eco.tcl %/rev2.tcl %/figures.tcl %/picture_routed.tcl,\
+                   %/final_timing.tcl %/eco.tcl %/rev2.tcl %/rev2_route.tcl %/rev2_splice.tcl %/figures.tcl \
+                   %/picture_routed.tcl,\
                    $(wildcard flow/*.tcl flow/mce_top/*))
 
 $(TOP)/place.key: $(TOP_NETLIST) $(LANE_VIEW_FILES) FORCE | lib
