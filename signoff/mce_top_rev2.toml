@@ -15,18 +15,25 @@ gds   = "build/mce_top/flow/results/asap7/mce_top/rev2/6_final.gds"
 # Revision 2 is made in metal only on the release 1.2 top's final database
 # (Magdalena-MCE Specification, section 8): every cell, fill and decap cell
 # stays in its place, and ports, pins, pin order and outline are those of the
-# release.
+# release. The change's new wires lie on M2 and M3, and the wires that its
+# nets keep stay where they were, so the change takes the four masks V1, M2,
+# V2 and M3, and every other routing layer is held here. M1 is not listed:
+# this check counts each new or removed V1 via as a change of M1, by the
+# via's landing on M1, which lies inside the cell's pin. The XOR of the M1
+# mask against the release (make rev2-layers) judges M1 instead and finds it
+# unchanged (Magdalena-MCE Integration Notes, section 12).
 [frozen]
 start  = "build/mce_top/flow/results/asap7/mce_top/eco3/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "Pad",
+          "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "revision 2 reconnects spare gates in metal on the release 1.2 top"
 
-# Nothing may be added, removed, moved or resized. The change destroys and
-# routes again the 35 nets whose pins it changes: the 11 spare gates' new
-# outputs, the nets whose pins they join or leave, and the spares' tie nets.
-# To clear the 75 violations of its first pass, the router then moves the
-# wires of 49 neighbouring nets, so 84 nets differ in all (Magdalena-MCE
-# Integration Notes, section 12).
+# Nothing may be added, removed, moved or resized. The change routes again
+# only the 35 nets whose pins it changes: the 11 spare gates' new outputs,
+# the nets whose pins they join or leave, and the spares' tie nets. Every
+# other net is held while they are routed, so no neighbour may move
+# (Magdalena-MCE Integration Notes, section 12).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -45,7 +52,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 84
+max    = 35
 
 [[macro]]
 name = "fakeram_256x64"
