@@ -98,18 +98,18 @@ The differences, the flow's figure less sign-off's in ps, are listed in the
 following table (slack against sign-off's own endpoint slack, slew against
 sign-off's SPEF read in the flow session).
 
-===================================  ==========  ==========  ===========  ==========
-Source                               Slack med   Slack worst Slew med     Slew worst
-===================================  ==========  ==========  ===========  ==========
-Lane, global route, platform RC      -23.0       -53.4       -8.4         -64.6
-Lane, global route, level RC         -16.9       -34.5       -31.0        -84.5
-Lane, flow extraction                -13.8       -26.8       +7.6         +17.9
-Lane, flow extraction, cut R         -14.0       -27.2       +9.9         +18.1
-Top, global route, platform RC       +11.3       +57.2       -187.9       -335.4
-Top, global route, level RC          -2.7        +57.6       -162.4       -315.2
-Top, flow extraction                 +28.9       +61.2       -133.1       -192.3
-Top, flow extraction, cut R          +28.4       +60.4       -132.7       -191.8
-===================================  ==========  ==========  ===========  ==========
+===================================  ===========  ===========  ===========  ===========
+Source                               Slack med    Slack worst  Slew med     Slew worst
+===================================  ===========  ===========  ===========  ===========
+Lane, global route, platform RC      -23.0        -53.4        -8.4         -64.6
+Lane, global route, level RC         -16.9        -34.5        -31.0        -84.5
+Lane, flow extraction                -13.8        -26.8        +7.6         +17.9
+Lane, flow extraction, cut R         -14.0        -27.2        +9.9         +18.1
+Top, global route, platform RC       +11.3        +57.2        -187.9       -335.4
+Top, global route, level RC          -2.7         +57.6        -162.4       -315.2
+Top, flow extraction                 +28.9        +61.2        -133.1       -192.3
+Top, flow extraction, cut R          +28.4        +60.4        -132.7       -191.8
+===================================  ===========  ===========  ===========  ===========
 
 Worst setup slack reads +17.7, +22.3, +42.1 and +41.9 ps in the lane
 (sign-off +56.3 ps) and +48.9, +33.0, +68.1 and +67.6 ps at the top

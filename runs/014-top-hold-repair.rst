@@ -34,17 +34,17 @@ feed. Each end was then timed on the routed base as sign-off times it (func,
 FF, parasitics of run 3). The ends fall into the groups of the following
 table.
 
-=====================================  =======  ===================  ===========
-Group                                  Ends     Sign-off slack, FF   Under 10 ps
-=====================================  =======  ===================  ===========
-Scan inputs inside the top (SI)        502      18.5 to 23.7 ps      3
-Data inputs inside the top (D)         253      22.5 ps (45 in       0
-                                                ``u_reduce``)
+======================================  =======  ===================  ===========
+Group                                   Ends     Sign-off slack, FF   Under 10 ps
+======================================  =======  ===================  ===========
+Scan inputs inside the top (SI)         502      18.5 to 23.7 ps      3
+Data inputs inside the top (D)          253      22.5 ps (45 in       0
+                                                 ``u_reduce``)
 ``job_data`` ports to ``input_data_q``  130      37.4 ps              0
-``scan_in`` ports                      6        30.4 ps              0
-Top registers to lane inputs           0        -                    -
-Lane outputs to top registers          0        -                    -
-=====================================  =======  ===================  ===========
+``scan_in`` ports                       6        30.4 ps              0
+Top registers to lane inputs            0        -                    -
+Lane outputs to top registers           0        -                    -
+======================================  =======  ===================  ===========
 
 Of the scan ends, 241 are in ``u_reduce`` and 225 in ``u_job_seq``. The
 slack column gives the mean of each group. Over all 891 ends the mean rose
