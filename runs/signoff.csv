@@ -45,7 +45,7 @@ mce_top_rev2,hold_slack_ns,0.010779
 mce_top_rev2,max_delays_ns,11.25
 mce_top_rev2,period_ns,1.25
 mce_top_rev2,power_mw,233.355
-mce_top_rev2,setup_slack_ns,0.017806
+mce_top_rev2,setup_slack_ns,0.017715
 mce_top_rev2,synth_cells,14078
 mce_top_rev2,timed_endpoints,21572
-mce_top_rev2,wire_length_um,810516
+mce_top_rev2,wire_length_um,810577
