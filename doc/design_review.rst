@@ -95,4 +95,7 @@ V7     high      The change moves a cell or touches a base layer      Spares onl
                                                                       resized                                       goals; GDS layer XOR (run 019)
 V8     medium    A gate on the core reset's fan-out costs setup or    Reset taken from a two-pin net in the bits'   sign-off ``slack`` and flat timing of the
                  hold in the ``LANE_ENABLE`` bits                     own fan-in, spares within 28 um               revision (run 019)
+V9     medium    The router moves neighbouring wires, so a change of  Every other net held as special wiring while  sign-off ``frozen`` with ``layers`` M4 to M9
+                 two registers reaches the upper masks                the changed nets route; their kept wires cut  and V3 to V9, ``nets_rerouted`` at most 35;
+                                                                      back, new wires on M2 and M3                  ``make rev2-layers`` XOR, four masks (run 021)
 =====  ========  ===================================================  ============================================  ==============================================

@@ -504,47 +504,50 @@ is empty.
 12 Revision 2
 =============
 
-Revision 2 (release 1.3) is the release 1.2 top changed in metal only. Its
-registers differ as Magdalena-MCE Interface, section 3.3, lists: ``ID`` reads
+Revision 2 is the release 1.2 top changed in metal only. Its registers
+differ as Magdalena-MCE Interface, section 3.3, lists: ``ID`` reads
 0x4D434532 and ``LANE_ENABLE`` resets to 0. The lane, the outline, the pins
 and their order, the clocks, the constraints and the timing budgets of
 sections 2 to 5 are those of release 1.2, and so are the scan chains of
-section 6, since no flip-flop changes. ``make views`` writes the revision's
-top views into ``build/views/mce_top_rev2`` (section 9); the lane's views are
-the same files for both revisions.
+section 6, since no flip-flop changes. Release 1.3 made it in twelve masks;
+release 1.4 makes the same change again in four, V1, M2, V2 and M3, with
+every wire that the change does not own held in place, and supersedes
+release 1.3's metal. ``make views`` writes the revision's top views into
+``build/views/mce_top_rev2`` (section 9); the lane's views are the same
+files for both revisions.
 
-Written by ``make views`` (commit 4703c4e) on the build of run 019, the
-revision's views compare with release 1.2's as follows. The LEF abstract is the same file. The GDS places the lanes 8
-times, drawn as in the lane's GDS, and differs in the layers of section
-12.2. The netlist holds the same 4,378 scan flops. In the Liberty files,
-beside the library name, the register port's arcs change with the new
-gates: at SS the setup of ``csr_addr`` to ``reg_clk`` grows by 28.2 ps (to
-at most 703 ps) and of ``csr_req`` by 20.9 ps, the clock-to-output of
-``csr_rdata[1]`` by 26.5 ps (to 346 ps on its first entry), and the
-minimum period of ``reg_clk`` by 21.1 ps; at FF the same arcs grow by up to
-13.8 ps. These stay far inside the register port's budgets of 5 ns against
-its 10 ns period (section 5.1). Every ``core_clk`` arc moves by at most
-0.63 ps at SS and 0.28 ps at FF, from the parasitics of the wires that
-moved. The SDC of each mode carries
-the same budgets, but counts the ``reg_clk`` ports from
-``u_csr/rdata_q[8]`` where release 1.2 counts from ``u_csr/rdata_q[30]``:
+Written by ``make views`` on run 021's build (release 1.4's change), the
+revision's views compare with release 1.2's as follows. The LEF abstract is
+the same file. The GDS places the lanes 8 times, drawn as in the lane's GDS,
+and differs in the four layers of section 12.2. The netlist holds the same
+4,378 scan flops. In the Liberty files, beside the library name, the
+register port's arcs change with the new gates and their wires, which run
+on M2 and M3 alone: at SS the setup of ``csr_addr`` to ``reg_clk`` grows by
+48.2 ps (to at most 763 ps) and of ``csr_req`` by 41.0 ps, the
+clock-to-output of ``csr_rdata[1]`` by 26.7 ps, and the minimum period of
+``reg_clk`` by 41.2 ps; at FF the same arcs grow by up to 23.8 ps (release
+1.3: 28.2, 20.9, 26.5, 21.1 and 13.8 ps). These stay far inside the register
+port's budgets of 5 ns against its 10 ns period (section 5.1). Every
+``core_clk`` arc moves by at most 0.75 ps at SS and 0.44 ps at FF. The SDC of
+each mode carries the same budgets, but counts the ``reg_clk`` ports from
+``u_csr/rdata_q[22]`` where release 1.2 counts from ``u_csr/rdata_q[30]``:
 the reference is the register nearest the mean arrival of the top's own
-registers (section 3.2), and the neighbouring wires' coupling moves that
-mean enough to choose another register. No clock net is among the 84 nets
-that differ.
+registers (section 3.2), and the changed nets' wires move that mean enough
+to choose another register. No clock net is among the 35 nets that differ.
 
 12.1 The change
 ---------------
 
-``make rev2-top`` runs ``flow/mce_top/rev2.tcl`` on the last repair round's
-routed top. It finds the registers that change by name (``u_csr/rdata_q[0]``
-and ``[1]``, which load the ``ID`` bits, and the eight
-``u_core_regs/lane_enable_q`` bits), follows their D logic by query, and
-connects the nearest free spare gates, listed in the following table with
-their distance to the register that they feed. Each ``LANE_ENABLE`` bit takes
-an AND of the core reset and its old next state, made from whichever of the
-group's AND2, AO21, AO22, OA21 or OA22 is nearest. The core reset is taken
-from ``u_core_regs/_0208_``, a two-pin net in the bits' own fan-in.
+``make rev2-top`` makes the change on the last repair round's routed top in
+three sessions. The first (``flow/mce_top/rev2.tcl``) finds the registers
+that change by name (``u_csr/rdata_q[0]`` and ``[1]``, which load the ``ID``
+bits, and the eight ``u_core_regs/lane_enable_q`` bits), follows their D
+logic by query, and connects the nearest free spare gates, listed in the
+following table with their distance to the register that they feed. Each
+``LANE_ENABLE`` bit takes an AND of the core reset and its old next state,
+made from whichever of the group's AND2, AO21, AO22, OA21 or OA22 is
+nearest. The core reset is taken from ``u_core_regs/_0208_``, a two-pin net
+in the bits' own fan-in. The spares are those of release 1.3.
 
 ===============================  ======  ========  ======================================
 Spare gate                       Cell    Distance  Function
@@ -562,34 +565,42 @@ Spare gate                       Cell    Distance  Function
 ``spare_south_strip_1_oa22``     OA22x2  27.2 um   ``LANE_ENABLE`` bit 7
 ===============================  ======  ========  ======================================
 
-The 35 nets whose pins change lose their wires and are routed again on M2 to
-M4, the highest layer that any of them used. Fill, decap and every other
-wire stay. To clear the 75 violations of its first pass, the detailed router
-also moves the wires of 49 neighbouring nets, a few of them on M5 to M7, so
-84 nets differ from release 1.2.
+The change alters the pins of 35 nets: the 11 spares' new outputs, the nets
+whose pins the spares join or leave, and the spares' tie nets. Each net
+that existed before keeps the part of its wire that still joins the pins it
+keeps: a branch to a pin that left is cut back to where it leaves the rest,
+and a net left with one pin loses its wire. The second session
+(``flow/mce_top/rev2_route.tcl``) reads the edited DEF, turns every other
+net into special wiring of the same shapes, which the router keeps, and
+routes the 35 nets alone. Their new wires are asked on M2 and M3, and the
+routing layers reach M4, the highest layer of a kept wire, since the router
+routes anew a net with wire above its top layer. The third session
+(``flow/mce_top/rev2_splice.tcl``) puts the routed wires into the edited
+database, in which every other wire is the release's. The router's first
+pass left 15 violations among the changed nets (M2 spacing and shorts, M3
+spacing, one V3 cut spacing), which it cleared in five passes by moving 77
+shapes of the changed nets' own kept wires on M2 and M3; no kept wire on M4
+moved. Run 021 records the attempts that led to this method.
 
 12.2 Masks and spare groups left
 --------------------------------
 
 An XOR of each GDS layer against the release 1.2 top (``make rev2-layers``)
-finds 12 layers changed, listed in the following table. The base layers, M1,
-V7, M8, V8 and M9 are unchanged, so revision 2 is 12 masks.
+finds the four layers of the following table changed; it fails if any
+other layer differs. The base layers, M1, V3 and M4 to M9 are unchanged, so
+revision 2 is four masks (release 1.3: twelve, M2 to M7 and V1 to V6).
+Sign-off's frozen check holds M4 to M9, V3 to V9 and the pad layer. It does
+not hold M1, since it counts each new or removed V1 via as a change of M1
+by the via's landing, which lies inside the cell's pin; the XOR judges the
+M1 mask instead.
 
 =========  =========  =================
 Layer      Shapes     Area (um2)
 =========  =========  =================
-M2         399        5.36
-V1         129        0.04
-V2         671        0.22
-M3         441        2.73
-V3         264        0.11
-M4         143        4.28
-V4         28         0.02
-M5         19         0.58
-V5         10         0.01
-M6         8          0.32
-V6         6          0.01
-M7         3          0.08
+V1         59         0.02
+M2         333        6.37
+V2         557        0.18
+M3         277        2.56
 =========  =========  =================
 
 The spare gates left for a later change (``make audit-rev2``) are listed by
@@ -612,26 +623,143 @@ NOR2 of group 2 used, and the next NOR2 of the register block is about
 12.3 Figures
 ------------
 
-Revision 2 was signed off by the release bars with both release 1.2
-levels in one ``make signoff`` from a clean checkout (run 020). Its figures
-differ from release 1.2's top as listed in the following table; every
-other figure of sections 3 to 7 is the same.
+Release 1.4's revision 2 was signed off by a whole sign-off run that
+recorded its figures (run 021, SIGNOFF PASS, 30 checks passed, DRC on 388
+windows and LVS traced to the pins). Its figures differ from release 1.2's
+top as listed in the following table, with release 1.3's for comparison;
+every other figure of sections 3 to 7 is the same. The changed registers'
+slack comes from ``make rev2-paths`` on the whole runs' parasitics.
 
-==============================  =================  =================
-Figure                          Release 1.2        Revision 2
-==============================  =================  =================
-Setup, worst (SS)               +17.8 ps           +17.8 ps
-Hold, worst (FF)                +10.8 ps           +10.8 ps
-``LANE_ENABLE`` setup (SS)      +675.4 ps          +524.8 ps
-``LANE_ENABLE`` hold (FF)       +44.4 ps           +59.6 ps
-``ID`` bits setup (SS)          +4,149.0 ps        +4,054.9 ps
-``ID`` bits hold (FF)           +50.3 ps           +34.8 ps
-Power                           233.36 mW          233.35 mW
-Static drop                     1.76%              1.76%
-Wire length                     810,119 um         810,516 um
-Masks changed                   (base)             12
-==============================  =================  =================
+==============================  ===============  ===============  ===============
+Figure                          Release 1.2      Release 1.3      Release 1.4
+==============================  ===============  ===============  ===============
+Setup, worst (SS)               +17.8 ps         +17.8 ps         +17.7 ps
+Hold, worst (FF)                +10.8 ps         +10.8 ps         +10.8 ps
+``LANE_ENABLE`` setup (SS)      +675.4 ps        +524.8 ps        +518.5 ps
+``LANE_ENABLE`` hold (FF)       +44.4 ps         +59.6 ps         +59.7 ps
+``ID`` bits setup (SS)          +4,149.0 ps      +4,054.9 ps      +4,043.7 ps
+``ID`` bits hold (FF)           +50.3 ps         +34.8 ps         +34.7 ps
+Power                           233.36 mW        233.35 mW        233.35 mW
+Static drop                     1.76%            1.76%            1.76%
+Wire length                     810,119 um       810,516 um       810,577 um
+Nets rerouted                   (base)           84               35
+Masks changed                   (base)           12               4
+==============================  ===============  ===============  ===============
 
-The worst setup and hold ends are those of release 1.2 and lie away from
-the change. The register port's timing views differ as this section's
+The worst setup and hold ends of the core are those of release 1.2 and lie
+away from the change. In the shift mode the worst setup end of the
+register port moves from ``u_csr_cdc/aborted_q`` (4,929 ps) to
+``u_csr/rdata_q[1]`` (4,911 ps), through the new gates of ``ID`` bit 1. The
+new wires run on M2 and M3 alone, and the longest step between them with
+up to 44 V2 vias, which costs the ``LANE_ENABLE`` bits 6 ps of setup against
+release 1.3; the register port's timing views differ as this section's
 opening lists.
+
+13 Building and Releases
+========================
+
+13.1 Building
+-------------
+
+``make signoff`` rebuilds every level from a clean checkout and signs it
+off. ``build/`` is linked to an empty folder on a large disk first (about
+30 GB). The lane is built to GDS, judged by a sign-off run of timing, layout
+and logic, and repaired on that run's parasitics as a variant of its own.
+Its whole run then goes on beside the top, which is built on the lane's
+views and repaired in three rounds, each on the parasitics of a sign-off run
+of the round before. Revision 2 is then made on the last round (``make
+rev2-top``, section 12.1) and its patched RTL synthesized. The top's and the
+revision's whole runs follow side by side, then the own checks on the final
+netlists (``make audit-final``, ``floorplan-check``, ``scan-final``,
+``flat-timing``), the pictures, and the revision's own checks (``make
+signoff-rev2-own``: ``audit-rev2``, ``scan-rev2``, ``xcheck-rev2``,
+``flat-timing-rev2`` and ``rev2-layers``, which fails if a mask outside the
+change's differs). ``make rev2-paths`` then times the changed registers
+before and after on the whole runs' parasitics; it is not one of the own
+checks of ``make signoff``.
+
+Every sign-off run reads its variant's layout where the flow wrote it, and
+every stage starts again only when its inputs' content changed. The whole
+runs compare their figures with ``runs/signoff.csv``; ``SIGNOFF_RECORD=1``
+records them instead, and ``SIGNOFF_RELEASE=1`` judges them by the release
+bars. Sign-off refuses both together, so a release's figures are recorded
+by a run of their own first. The whole call took 4 h 54 min on 15 cores in
+run 020, most of it in the sign-off runs; the DRC of the two tops, side by
+side, took 1 h 46 min and 2 h 21 min of it.
+
+``make views`` then writes the hand-off views of section 9. Other targets:
+``make clock-insertion``, ``make rc-correlation``, ``make
+picture-floorplan``, ``make place-lane``, ``make lane-views``, ``make
+place-top``, ``make eco3-top``, and ``bash tests/long/run_long.sh`` (the
+long-job rate).
+
+13.2 Landing checks
+-------------------
+
+``make test`` runs the landing checks as a dependency graph on 14 threads:
+the unit benches, the numerics and model checks, the sign-off command's
+lock, design, bench, coverage and mutant checks on both levels, the lane's
+flow through placement with its equivalence proof, the early sign-off of
+both levels, the floorplan and scan targets, the four-state reset check and
+the scan shift simulation. For revision 2 it applies the patches under
+``eco/rev2`` to a copy of the source, and runs the sign-off command's lock,
+design and bench checks on ``mce_top_rev2`` and the top unit benches from
+that copy. It ends with ``N passed, M failed`` and a table of each step's
+time, threads and processor time. The two function sign-offs start first,
+and the top's sets the length: 17.0 minutes from a clean clone on an idle
+machine (run 020; 16.4 minutes without revision 2's steps in run 018), and
+20.6 minutes on a machine shared with a whole sign-off run (runs 019 and
+020).
+
+13.3 Releases
+-------------
+
+Release 1.4 makes revision 2 again on the release 1.2 top with every wire
+that the change does not own held (section 12.1). It takes four masks, V1,
+M2, V2 and M3, where release 1.3 took twelve, and supersedes release 1.3's
+metal; the function, the registers, the patches under ``eco/rev2``, the
+lane and every release 1.2 database are unchanged. Run 021 records the
+change and the revision's sign-off figures. Its one-go release run, ``make
+signoff SIGNOFF_RELEASE=1`` from a clean checkout of one commit, has not
+been run, and it is not tagged.
+
+Release 1.3 (tag ``v1.3``, commit 19fca81) is revision 2 of the top in
+twelve masks, M2 to M7 and V1 to V6, because the detailed router moved 49
+neighbouring wires to clear its first pass. Run 019 records the change, and
+run 020 the release: one ``make signoff SIGNOFF_RELEASE=1`` from a clean
+checkout (commit f71258c, fast-forwarded to 7148452 before the top's whole
+runs) rebuilt the release 1.2 levels byte for byte and revision 2 on them,
+and gave SIGNOFF PASS by the release bars at ``mce_lane`` (29 passed),
+``mce_top`` (31) and ``mce_top_rev2`` (31) with every own check passing.
+The revision's figures were recorded before it by a run of every check but
+DRC (commit 7148452).
+
+Release 1.2 (tag ``v1.2``, commit 0973786) is the base-layer release that
+revision 2 changes in metal. It adds the spare and decap cells of both
+levels (section 8). Its figures were recorded by run 017 (``make signoff
+SIGNOFF_RECORD=1`` from commit 3b45d1d, own checks at ca2581d). Run 018
+judged it by the release bars: one ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of the tagged commit gave SIGNOFF PASS at both levels (29
+and 31 passed, record 18 of 18 and 19 of 19) and passed every own check in
+the same call. Changed from release 1.1: the spare and decap cells, routed
+repairs that keep the decap cells, floorplan checks, cell audit and scan
+shift check that count the spares, flat timing that times gate inputs one
+by one as sign-off does, and one area measure in the run table. The RTL,
+constraints, outline, pins, pin order and targets are those of release
+1.1. After the tag, the numerics checks run in worker processes with their
+harness built at -O1, and the landing checks start the two function
+sign-offs first and hold threads by measured use (run 018, section 4).
+
+Release 1.1 (tag ``v1.1``) has the whole runs of run 016 (``make signoff
+SIGNOFF_RELEASE=1`` from commit 954dcef, SIGNOFF PASS at both levels) and
+passes every own check. Its layouts, views and figures are those of release
+1.0; it changes the constraints' port reference for the flat run, the unit
+benches and the documents.
+
+Release 1.0 (tag ``v1.0``) has the layouts of run 015, built by ``make
+signoff SIGNOFF_RELEASE=1`` from commit 372768a, with one open item, the
+flat-timing hold miss that release 1.1 closes.
+
+This copy of the repository carries the tags ``v1.2`` (commit 0973786) and
+``v1.3`` (commit 19fca81). The tags ``v1.0`` and ``v1.1`` are not in it, and
+the commits that they mark are not recorded beyond the runs named above.

@@ -291,7 +291,7 @@ last byte of ``ID`` is the revision as an ASCII digit, so software reads
 Revision  ``ID``      ``ID`` [7:0]      ``LANE_ENABLE`` reset   Releases
 ========  ==========  ================  ======================  =================
 1         0x4D434531  0x31 (ASCII '1')  0x000000FF              1.0, 1.1 and 1.2
-2         0x4D434532  0x32 (ASCII '2')  0x00000000              1.3
+2         0x4D434532  0x32 (ASCII '2')  0x00000000              1.3 and 1.4
 ========  ==========  ================  ======================  =================
 
 In revision 2 no lane takes a job after a core reset until the host has

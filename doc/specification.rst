@@ -399,8 +399,8 @@ firmware. ``LANE_ENABLE`` resets to 0x00000000, so that after a core reset no
 lane takes a job until the firmware has written the mask, and ``ID`` reads
 0x4D434532. The revision is read from ``ID`` [7:0], the revision number as an
 ASCII digit: 0x31 in revision 1 (releases 1.0 to 1.2) and 0x32 in revision 2
-(release 1.3). Magdalena-MCE Interface, section 3.3, gives both revisions'
-values and the host's steps after a reset.
+(releases 1.3 and 1.4). Magdalena-MCE Interface, section 3.3, gives both
+revisions' values and the host's steps after a reset.
 
 The lane, the ports, pins, pin order, outline, clocks, constraints and limits
 are those of release 1.2. Revision 2 is made in metal only on the routed top
