@@ -267,7 +267,13 @@ of section 3.3.
   (``docutils.core.publish_doctree`` on each file, warnings and errors
   collected): runs 013 and 014 held malformed tables, which were widened
   (commit c5b0172); after that all 28 files parse with no message.
-* The three sessions were run twice at 8 threads and wrote the same DEF.
+* The three sessions were run twice at 8 threads and wrote the same DEF,
+  and once more through ``make rev2-top`` after the commit that puts the
+  net-layer setting into ``tools/`` (the same DEF again).
+* Landing checks: ``.ci/run`` with an empty HOME in a clean clone of commit
+  593f718 passed ``make test`` 24 of 24 in 18 min 14 s (18 min 22 s in
+  all), within the 20-minute aim; ``make rev2-top`` ran beside it for its
+  first two minutes.
 
 6 Not Run
 =========
