@@ -287,3 +287,12 @@ of section 3.3.
   writes its report from the second pass on.
 * ``make rev2-paths`` is not one of the own checks of ``make signoff``; it
   was run by hand on the whole runs' parasitics (26 s).
+* A ``make rev2-top`` alone in a clean clone of commit 7f0a32f with an
+  empty build (2 h 13 min) rebuilt the lane's final DEFs equal to run 018's,
+  but a different top, and the change then stopped, as it should, at its
+  check of the ``ID`` logic (FLW-0977). The lane's views were written before
+  the lane's final SPEF existed, so they took extracted wires instead of
+  that SPEF, and the top placed on them differs. ``make signoff`` makes
+  ``eco-lane``, which writes that SPEF, before the views, as in runs 018 and
+  020, so it is not affected; the missing dependency of the lane's views on
+  the SPEF was not mended in this run.
