@@ -28,8 +28,15 @@ define lane_view
 	    $(call pnr_script,flow/mce_top/lane_views.tcl,$(LANE_VIEWS)/$(1).log)
 endef
 
-$(LANE_VIEWS)/views.key: $(LANE_VIEW_ODB) FORCE | lib
-	$(call content_key,$(LANE_VIEW_ODB) $(LANE_SDC) flow/mce_top/lane_views.tcl flow/mce_lane/rc.tcl $(LIB)/manifest.txt,$(LANE_VIEW_ODB))
+# The views of the final lane read the SPEF that the lane's figures step
+# extracts (flat timing reads the same one), so they wait for it: without it
+# they would take wires extracted in their own session and give another top.
+LANE_VIEW_SPEF    = $(if $(filter $(LANE_FINAL_RESULTS)/6_final.odb,$(LANE_VIEW_ODB)),$(LANE_FINAL_RESULTS)/6_final.spef)
+LANE_VIEW_FIGURES = $(if $(LANE_VIEW_SPEF),$(LANE)/layout/eco_6_final.figures)
+
+$(LANE_VIEWS)/views.key: $(LANE_VIEW_ODB) $(LANE_VIEW_FIGURES) FORCE | lib
+	@test -z "$(LANE_VIEW_SPEF)" -o -f "$(LANE_VIEW_SPEF)" || (echo "lane-views: no $(LANE_VIEW_SPEF)"; false)
+	$(call content_key,$(LANE_VIEW_ODB) $(LANE_VIEW_SPEF) $(LANE_SDC) flow/mce_top/lane_views.tcl flow/mce_lane/rc.tcl $(LIB)/manifest.txt,$(LANE_VIEW_ODB))
 
 # One session for each corner: with several loaded, every view would take the
 # slow corner's clock-to-output. The driving cells are left out of the SDC,
