@@ -625,7 +625,9 @@ NOR2 of group 2 used, and the next NOR2 of the register block is about
 
 Release 1.4's revision 2 was signed off by a whole sign-off run that
 recorded its figures (run 021, SIGNOFF PASS, 30 checks passed, DRC on 388
-windows and LVS traced to the pins). Its figures differ from release 1.2's
+windows and LVS traced to the pins), and judged by the release bars in the
+release's one-go run from a clean checkout (run 022, SIGNOFF PASS, 31
+passed, the same figures). Its figures differ from release 1.2's
 top as listed in the following table, with release 1.3's for comparison;
 every other figure of sections 3 to 7 is the same. The changed registers'
 slack comes from ``make rev2-paths`` on the whole runs' parasitics.
@@ -683,9 +685,11 @@ every stage starts again only when its inputs' content changed. The whole
 runs compare their figures with ``runs/signoff.csv``; ``SIGNOFF_RECORD=1``
 records them instead, and ``SIGNOFF_RELEASE=1`` judges them by the release
 bars. Sign-off refuses both together, so a release's figures are recorded
-by a run of their own first. The whole call took 4 h 54 min on 15 cores in
-run 020, most of it in the sign-off runs; the DRC of the two tops, side by
-side, took 1 h 46 min and 2 h 21 min of it.
+by a run of their own first. The whole call took 4 h 13 min on 15 cores in
+run 022 (4 h 54 min in run 020), most of it in the sign-off runs; the DRC
+of the two tops, side by side, took 1 h 40 min and 1 h 59 min of it. The
+lane's views wait for the lane's final SPEF, which its figures step
+extracts, so that a target of the top alone reads the same wires.
 
 ``make views`` then writes the hand-off views of section 9. Other targets:
 ``make clock-insertion``, ``make rc-correlation``, ``make
@@ -719,9 +723,16 @@ that the change does not own held (section 12.1). It takes four masks, V1,
 M2, V2 and M3, where release 1.3 took twelve, and supersedes release 1.3's
 metal; the function, the registers, the patches under ``eco/rev2``, the
 lane and every release 1.2 database are unchanged. Run 021 records the
-change and the revision's sign-off figures. Its one-go release run, ``make
-signoff SIGNOFF_RELEASE=1`` from a clean checkout of one commit, has not
-been run, and it is not tagged.
+change and the revision's sign-off figures (commit a33dfd1). Run 022 is the
+release (tag ``v1.4``, commit d722cbe): one ``make signoff
+SIGNOFF_RELEASE=1`` from a clean checkout of that commit, not moved during
+the run, rebuilt the release 1.2 levels and the change byte for byte and
+gave SIGNOFF PASS by the release bars at ``mce_lane`` (29 passed),
+``mce_top`` (31) and ``mce_top_rev2`` (31), with every own check passing.
+Changed from release 1.3: the change's three sessions, the revision's
+frozen layers and its bound of 35 rerouted nets, the GDS XOR that fails
+on a layer outside the change's, and the lane's views' wait for the lane's
+final SPEF.
 
 Release 1.3 (tag ``v1.3``, commit 19fca81) is revision 2 of the top in
 twelve masks, M2 to M7 and V1 to V6, because the detailed router moved 49
@@ -760,6 +771,7 @@ Release 1.0 (tag ``v1.0``) has the layouts of run 015, built by ``make
 signoff SIGNOFF_RELEASE=1`` from commit 372768a, with one open item, the
 flat-timing hold miss that release 1.1 closes.
 
-This copy of the repository carries the tags ``v1.2`` (commit 0973786) and
-``v1.3`` (commit 19fca81). The tags ``v1.0`` and ``v1.1`` are not in it, and
-the commits that they mark are not recorded beyond the runs named above.
+This copy of the repository carries the tags ``v1.2`` (commit 0973786),
+``v1.3`` (commit 19fca81) and ``v1.4`` (commit d722cbe). The tags ``v1.0``
+and ``v1.1`` are not in it, and the commits that they mark are not recorded
+beyond the runs named above.
