@@ -771,7 +771,8 @@ Release 1.0 (tag ``v1.0``) has the layouts of run 015, built by ``make
 signoff SIGNOFF_RELEASE=1`` from commit 372768a, with one open item, the
 flat-timing hold miss that release 1.1 closes.
 
-This copy of the repository carries the tags ``v1.2`` (commit 0973786),
-``v1.3`` (commit 19fca81) and ``v1.4`` (commit d722cbe). The tags ``v1.0``
-and ``v1.1`` are not in it, and the commits that they mark are not recorded
-beyond the runs named above.
+The tags ``v1.2`` (commit 0973786), ``v1.3`` (commit 19fca81) and ``v1.4``
+(commit d722cbe) mark the releases; a copy of the repository made without
+its tags lacks them, and the commits named here stand for them. The tags
+``v1.0`` and ``v1.1`` are not in this repository, and the commits that they
+mark are not recorded beyond the runs named above.

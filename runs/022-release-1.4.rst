@@ -161,6 +161,12 @@ first stages (the lane's flow and judge): 17 min 19 s by the runner, 17
 min 25 s for the whole ``.ci/run``, processor time 10,655 s; the top's
 function sign-off set the length (1,040 s).
 
+A second clean clone, of commit 9901d48 (this record's first commit, which
+adds only documents and run rows to d722cbe), started at 08:50 on the
+machine with nothing else running, passed 24 of 24 in 16 min 38 s by the
+runner (16 min 44 s for the whole ``.ci/run``), processor time 11,369 s,
+within the 20-minute aim.
+
 6 Not Run or Open
 =================
 
@@ -178,4 +184,6 @@ function sign-off set the length (1,040 s).
   views' dependency was mended; the dry run of section 1 and this run's
   views show the order.
 * The tags ``v1.0`` and ``v1.1`` are not in this repository (run 020,
-  section 8).
+  section 8). The repository held no tag when this run ended, so ``v1.2``
+  (commit 0973786) and ``v1.3`` (commit 19fca81) were set again on the
+  commits that runs 018 and 020 name, beside ``v1.4`` on commit d722cbe.
