@@ -69,6 +69,7 @@ module long_tb;
   bit      use_model   = 1'b1;
   string   check_mode  = "model";
   realtime core_period = 1.25;
+  real     step_years  = 0.0;
   bit      clocks_on   = 1'b0;
 
   initial begin : core_clock
@@ -375,6 +376,7 @@ module long_tb;
     void'($value$plusargs("drop_result=%d", drop_result));
     void'($value$plusargs("check=%s", check_mode));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("dt=%f", step_years));
     use_model = check_mode == "model";
     random_seed(seed, "long");
     tally_clear(steady_read);
@@ -382,7 +384,12 @@ module long_tb;
     tally_clear(middle_uncontended);
     $display("long run seed %0d: %0d job(s) of %0d paths x %0d steps, check %s",
              seed, jobs, paths, steps, check_mode);
-    if (paths < 1 || paths > 1024 * LANES || steps < 8 || jobs < 1) begin
+    if (step_years > 0.0) begin
+      $display("step length %.4f years", step_years);
+    end else begin
+      $display("step length one year / %0d", steps);
+    end
+    if (paths < 1 || paths > 1024 * LANES || steps < 1 || steps > 65535 || jobs < 1) begin
       report_error("job shape out of range");
       $finish;
     end
@@ -412,6 +419,9 @@ module long_tb;
     measuring = 1'b1;
     for (int j = 0; j < jobs; j++) begin
       spec = standard_job(16'(tag++), paths, steps);
+      // The standard set's step of the Specification, section 6, is 0.02
+      // years (+dt=0.02); without +dt a job spans one year
+      if (step_years > 0.0) spec.dt = step_years;
       send_job(spec);
     end
     wait_results(1 + jobs, 40 * steps_expected / LANES + 20000);

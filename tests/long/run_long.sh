@@ -18,6 +18,7 @@ steps=50
 jobs=2
 seed=1
 check=model
+dt=one-year
 for arg in "$@"; do
   case "$arg" in
     +paths=*) paths=${arg#+paths=} ;;
@@ -25,6 +26,7 @@ for arg in "$@"; do
     +jobs=*)  jobs=${arg#+jobs=} ;;
     +seed=*)  seed=${arg#+seed=} ;;
     +check=*) check=${arg#+check=} ;;
+    +dt=*)    dt=${arg#+dt=} ;;
   esac
 done
 
@@ -85,6 +87,13 @@ names=(jobs_sent results_received results_matched path_steps
 declare -A value
 for name in "${names[@]}"; do
   value[$name]=$(figure "$name")
+  # No step of a 1-step job reads its state, so its loaded latency is none
+  if [ "$steps" = 1 ] && [ -z "${value[$name]}" ] \
+     && grep -q -x "FIGURE $name none" "$log" \
+     && { [ "$name" = steady_latency_mean ] || [ "$name" = job_latency_mean ]; }; then
+    value[$name]=none
+    continue
+  fi
   if [ -z "${value[$name]}" ]; then
     problems+=("figure $name missing or not a number")
   fi
@@ -107,7 +116,7 @@ fi
 # Report
 # ==========================================================================
 
-echo "long run: $jobs job(s) of $paths paths x $steps steps, seed $seed, check $check"
+echo "long run: $jobs job(s) of $paths paths x $steps steps (step $dt), seed $seed, check $check"
 echo "wall time ${seconds} s, ${value[cycles]:-?} core cycles ($log)"
 grep -h '^FIGURE' "$log" | sed 's/^/  /' | tee "$build/figures.txt"
 
