@@ -24,7 +24,8 @@ R1     high      One issue pick a cycle gives 31 or more cycles a     One pick p
 R2     high      96-cycle latency bound equal to the uncontended      At most 22 FMA and 10 function operations a   cycle model with mixed branches and bank
                  latency, units booked 24 of 24; one cycle of wait    step, wake-up from the last execute stage;    conflicts (uncontended 83 cycles, loaded
                  gives 660 path steps per 1,000 cycles                96 cycles uncontended is the requirement,     median 91); RTL 85 cycles; bench
-                                                                      the rate shows that contention fits           ``workload`` (671 a 1,000 cycles)
+                                                                      the rate shows that contention fits           ``workload`` (extra paths of its third job
+                                                                                                                    over its second, 671 a 1,000 cycles)
 R3     high      Three FMA pipes cannot reach 8 cycles a step         ``FMA_PIPES`` stays 2; rates of 1, 2 and 3    cycle model, Specification section 6
                  with one function unit and eight slots               pipes stated
 R4     high      Lane cell count under-estimated, start near 59%      Units re-estimated, outline re-derived        first synthesis count, placed utilization
@@ -79,16 +80,16 @@ change and the test or run that covers it.
 Item   Severity  Failing case                                         Fix                                           Covered by
 =====  ========  ===================================================  ============================================  ==============================================
 V1     high      A job queued before a core reset starts on a lane    ``LANE_ENABLE`` resets to 0, so the job is    bench ``core_reset`` (job ahead of the mask
-                 that the firmware keeps out                          rejected with flags 0 and 4 until the mask    write: flags 0x0013, ``ERROR`` 0x3, ``JOBS``
-                                                                      is written                                    1); ``csr_tb`` reset values
+                 that the firmware keeps out                          rejected with flags 0, 1 and 4 until the      write: flags 0x0013, ``ERROR`` 0x3, ``JOBS``
+                                                                      mask is written                               1); ``csr_tb`` reset values
 V2     high      Software cannot tell which reset value it faces      ``ID`` [7:0] gives the revision, 0x32         bench ``registers`` and ``both_resets``;
                                                                                                                     ``csr_tb``
 V3     medium    The mask is lost or kept wrongly on one reset        ``LANE_ENABLE`` is a core register: 0 after   bench ``access_resets``, ``both_resets``,
                  alone                                                a core reset, kept through a register reset   ``reg_reset``, ``random``; ``csr_tb``
 V4     medium    The first job after the mask write runs on the old   The mask is read at job start, after the      bench ``core_reset`` (job in the first cycle
                  mask                                                 write is acknowledged                         after the acknowledge)
-V5     medium    The workload figure drops once firmware must write   The bench writes 0xFF before its timed        bench ``workload`` (671 a 1,000 cycles)
-                 the mask                                             window
+V5     medium    The workload figure drops once firmware must write   The bench writes 0xFF before its timed        bench ``workload`` (extra paths of its third
+                 the mask                                             window                                        job over its second, 671 a 1,000 cycles)
 V6     high      A spare reconnection differs from the patched RTL    Reconnection derived from the 1.2 netlist     sign-off ``equiv`` and ``rtl`` on the
                  in some state                                        and proved                                    revision's netlist (run 019)
 V7     high      The change moves a cell or touches a base layer      Spares only, no cell added, moved or          sign-off ``frozen`` (base layers) and its

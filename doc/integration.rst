@@ -191,10 +191,12 @@ earlier at SS (run 017).
 
 Both resets are asynchronous at their pins and are synchronized by two
 stages in their own domain. A domain is in reset from the first edge of its
-clock at which the synchronized reset is low. The chip drives each reset
-without a timing relation to either clock, but both clocks must run during
-it. The minimum lengths, as the Magdalena-MCE Interface, section 4, specifies
-them, are listed in the following table.
+clock at which the synchronized reset is low. The core domain registers the
+synchronized reset once more, so it enters and leaves reset one
+``core_clk`` cycle later. The chip drives each reset without a timing
+relation to either clock, but both clocks must run during it. The minimum
+lengths, as the Magdalena-MCE Interface, section 4, specifies them, are
+listed in the following table.
 
 ===============  ==========================================  ================================
 Reset            Minimum low time                            First access after it
@@ -471,9 +473,13 @@ estimates.
   scan shift into ``u_reduce/total_q`` at FF. Its flat run reads the flow's
   SPEF, which reads the lane's paths 5 to 7 ps slower than sign-off's.
 * The step latency is 85 cycles uncontended in the RTL against the 96-cycle
-  requirement, and the bench measures 671 path steps per 1,000 cycles
-  against the goal of 666 from 4-step jobs (694.6 in long jobs, Magdalena-MCE
-  Verification, section 2.5).
+  requirement. Within a job the rate is 671 path steps per 1,000 cycles for
+  the extra paths of the workload run's third job over its second, and 694.6
+  in long jobs (run 023), against the goal of 666. Whole jobs run slower,
+  since each path's last step and each job's start and drain cost more
+  cycles. A stream of 4-step jobs of 8,192 paths of the standard set runs
+  at 662.6, and whole jobs reach 666 from 5 steps on (run 023,
+  Magdalena-MCE Verification, section 2.5). These rates come from the RTL.
 
 11 Sources of the Figures
 =========================
@@ -694,8 +700,8 @@ extracts, so that a target of the top alone reads the same wires.
 ``make views`` then writes the hand-off views of section 9. Other targets:
 ``make clock-insertion``, ``make rc-correlation``, ``make
 picture-floorplan``, ``make place-lane``, ``make lane-views``, ``make
-place-top``, ``make eco3-top``, and ``bash tests/long/run_long.sh`` (the
-long-job rate).
+place-top``, ``make eco3-top``, ``bash tests/long/run_long.sh`` (the
+long-job rate) and ``bash tests/long/run_shapes.sh`` (whole-job rates).
 
 13.2 Landing checks
 -------------------

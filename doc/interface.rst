@@ -150,20 +150,23 @@ Index  Name         Value
 
 The job sequencer holds one descriptor of four beats while a job runs, so
 ``job_ready`` is high while that buffer has room and the engine is out of
-reset. It drops for one cycle after a beat is taken when beat 3 comes next,
-and stays low while a complete descriptor is held. A job starts about 70
-cycles after the previous result is formed (path split, four descriptor
-beats, seed beats and the start beat). Beats are taken in index order 0, 1, 2, 3. After a core reset, and
-whenever a beat arrives with an index other than the one expected, the
-sequencer drops beats until a beat with index 0 arrives, and sets the sticky
-framing error (register ``ERROR``, bit 0). A beat with index 0 always starts a
-new descriptor, so a partial descriptor followed by an index-0 beat is
-dropped with a framing error and the new descriptor is taken.
+reset. It is low in the cycle after any beat that is taken while beat 3 is
+expected, and stays low while a complete descriptor is held. Beats are taken
+in index order 0, 1, 2, 3. After a core reset, and whenever a beat arrives
+with an index other than the one expected, the sequencer drops beats until a
+beat with index 0 arrives, and sets the sticky framing error (register
+``ERROR``, bit 0). A beat with index 0 always starts a new descriptor, so a
+partial descriptor followed by an index-0 beat is dropped with a framing
+error and the new descriptor is taken.
 
-A complete descriptor starts when the previous job's result has transferred.
-The lane enable mask (register ``LANE_ENABLE``) is read at that moment. With
-n enabled lanes, the job is rejected when any of the following holds, and its
-result then carries the matching flags with zero sums and counts:
+A complete descriptor starts two cycles after its beat 3 is taken, or two
+cycles after the previous result's last beat transfers if that is later. The
+lane enable mask (register ``LANE_ENABLE``) is read in that cycle,
+``job_ready`` rises again within 21 cycles, and the lanes start about 70
+cycles later (path split, four descriptor beats, seed beats and the start
+beat). With n enabled lanes, the job is rejected when any of the following
+holds, and its result then carries the matching flags with zero sums and
+counts:
 
 * ``paths`` is 0 or greater than 1,024 n (``n`` = 0 rejects every job),
 * ``steps`` is 0,
@@ -232,7 +235,8 @@ four until ``csr_ack`` is high. ``csr_ack`` is high for exactly one cycle, with
 the read data on ``csr_rdata`` in that cycle. The host must then hold
 ``csr_req`` low for at least one cycle. The block takes a new request only
 after it has seen ``csr_req`` low. Every access completes in at most 32
-``reg_clk`` cycles.
+``reg_clk`` cycles while ``core_clk`` runs at least a quarter as fast as
+``reg_clk``.
 
 3.2 Register map
 ----------------
@@ -246,13 +250,15 @@ through a request and acknowledge handshake across the clock crossing.
 Address   Name             Access  Reset         Content
 ========  ===============  ======  ============  ==================================================
 0x0000    ``ID``           RO      see 3.3       identification, revision in [7:0]
-0x0004    ``LANE_ENABLE``  RW      see 3.3       [7:0] lanes that take jobs, read at job start
+0x0004    ``LANE_ENABLE``  RW      see 3.3       [7:0] lanes that take jobs, read at job start;
+                                                 [31:8] read as zero
 0x0008    ``STATUS``       RO      0x00000000    [0] job running or result pending, [1] descriptor
-                                                 held, [15:8] lane busy, [16] core in reset,
+                                                 in the input buffer (until the broadcast has
+                                                 sent it), [15:8] lane busy, [16] core in reset,
                                                  [31:24] lane error
 0x000C    ``ERROR``        RW1C    0x00000000    [0] framing, [1] job rejected, [2] martingale
                                                  correction undefined, [3] invalid path,
-                                                 [4] sum saturated
+                                                 [4] payoff sum or sum of squares saturated
 0x0010    ``JOBS``         RO      0             results sent, rejected jobs included
 0x0014    ``STEPS_LO``     RO      0             path steps of completed jobs, bits [31:0]
 0x0018    ``STEPS_HI``     RO      0             bits [63:32]
@@ -261,14 +267,16 @@ Address   Name             Access  Reset         Content
 ========  ===============  ======  ============  ==================================================
 
 ``STATUS`` bit 0 is high from a job's start until its last result beat
-transfers, and bit 1 while a complete descriptor is held and not yet
-started. Bits 31 to 24 follow the lanes' ``lane_error`` outputs (section
-5.2), so that a host can tell which lanes raised the flags that ``ERROR``
-gathers. They stay set after the job's result until the lane's next start.
-``JOBS`` counts when a result's last beat transfers. ``STEPS`` adds
-the quadratic and exponential counts of each job that ran, and ``CYCLES``
-counts from a job's start until its result is formed. ``ERROR`` bits 1 to 4
-are raised when the result of the job is formed, and bit 0 when a beat is
+transfers, and bit 1 while a complete descriptor is in the input buffer,
+until the broadcast has sent it. Both bits are therefore set for about 20
+cycles after a job starts. Bits 31 to 24 follow the lanes' ``lane_error``
+outputs (section 5.2), so that a host can tell which lanes raised the flags
+that ``ERROR`` gathers. They stay set after the job's result until the
+lane's next start. ``JOBS`` counts when a result's last beat transfers.
+``STEPS`` adds the quadratic and exponential counts of each job that ran,
+when its result is formed. ``CYCLES`` counts from a job's start until its
+result is formed, one cycle for a rejected job. ``ERROR`` bits 1 to 4 are
+raised when the result of the job is formed, and bit 0 when a beat is
 dropped. A rejected job's result carries zero sums and counts, and flags 5
 to 8 are zero.
 
@@ -296,9 +304,10 @@ Revision  ``ID``      ``ID`` [7:0]      ``LANE_ENABLE`` reset   Releases
 
 In revision 2 no lane takes a job after a core reset until the host has
 written ``LANE_ENABLE``. A job sent before that write finds no lane enabled
-and is rejected as section 2.3 describes, with result flags 0 and 4 and
-``ERROR`` bit 1, and it is counted in ``JOBS``. A job whose index-0 beat is
-sent after the write has been acknowledged runs on the lanes written.
+and is rejected as section 2.3 describes, with result flags 0, 1 and 4
+(0x0013) and ``ERROR`` bit 1, and it is counted in ``JOBS``. A job whose
+index-0 beat is sent after the write has been acknowledged runs on the lanes
+written.
 
 4 Resets
 ========
@@ -309,9 +318,10 @@ sent after the write has been acknowledged runs on the lanes written.
 Each reset pin is asynchronous at the port and is synchronized by two stages
 in its own domain. A domain is in reset from the first edge of its clock at
 which the synchronized reset is low, and leaves reset at the first edge at
-which it is high. Every clock gate is forced open while its domain is in
-reset. Both clocks must run during a reset. The minimum lengths are listed in
-the following table.
+which it is high. The core domain registers the synchronized reset once more,
+so it enters and leaves reset one ``core_clk`` cycle later. Every clock gate
+is forced open while its domain is in reset. Both clocks must run during a
+reset. The minimum lengths are listed in the following table.
 
 ===============  ========================================  ===================================
 Reset            Minimum low time                          Reason
@@ -380,7 +390,8 @@ Kind  Name         Payload
 2     coef2        job beat 2
 3     coef3        job beat 3
 4     seed         [191:0] six seed words, generator g component c at word 3g + c;
-                   [202:192] the lane's path count, 0 to 1,024
+                   [202:192] the lane's path count, 0 to 1,024; a lane with count 0
+                   ignores the start
 5     start        none; the selected lanes start the job
 ====  ===========  ================================================================
 
@@ -408,6 +419,7 @@ Beat  Bits            Content
 1     other           zero
 ====  ==============  ===============================================================
 
-``lane_busy`` is high from the start beat until the cycle after the second
-reduction beat. ``lane_error`` is high while flag 80, 81 or 82 or a non-zero
-invalid count is held for the current job, and is cleared by the next start.
+``lane_busy`` is high from the third cycle after the start beat through the
+cycle of the second reduction beat. ``lane_error`` is high while flag 80, 81
+or 82 or a non-zero invalid count is held for the current job, and is
+cleared by the next start.

@@ -380,6 +380,12 @@ mostly above 1.5 (91 % exponential steps) on 8 paths, at 12.00 cycles per
 step. One FMA pipe is busy on every cycle, while from two pipes on the eight
 slots bind, because a step spends about 90 cycles in flight.
 
+These rates hold within a job. Each path's last step also computes its
+payoff and takes about two cycles more a lane, and each job adds 130 to 310
+cycles of start and drain, so whole jobs of 8,192 paths of the standard set
+reach 666 path steps per 1,000 cycles from 5 steps on (662.6 at 4 steps).
+The Magdalena-MCE Verification, section 2.5, gives the measured rates.
+
 7 RTL Freeze
 ============
 

@@ -116,9 +116,11 @@ Run                                Cycles  Covers
 =================================  ======  ==================================================================
 
 The workload run prints ``FIGURE path_steps_per_kcycle``, the cost of the
-extra path steps of its third job over its second, which leaves out the
-fixed cost of a job start and end. It gives 671 path steps per 1,000 cycles
-against the 666 of the Magdalena-MCE Specification, section 1.
+extra path steps of its third job (512 paths of 4 steps) over its second
+(128 paths), which leaves out the fixed cost of a job start and end. It
+gives 671 path steps per 1,000 cycles against the 666 of the Magdalena-MCE
+Specification, section 1. This is a rate within a job, and not the rate of
+a stream of 4-step jobs, which section 2.5 gives.
 
 2.3 Results
 -----------
@@ -191,22 +193,28 @@ lane's start and not when its result is formed.
 2.5 Long Jobs
 -------------
 
-The rate goal is judged by the ``workload`` run, whose jobs have 4 steps.
-A bench outside the sign-off runs (``tests/long/long_tb.sv``, started by
-``bash tests/long/run_long.sh``) measures the steady rate of long jobs. It
+The rate goal of the Magdalena-MCE Specification, section 1, is a rate
+within a job. The ``workload`` run judges it by the extra paths of its third
+job over its second (section 2.2). A bench outside the sign-off runs
+(``tests/long/long_tb.sv``, started by ``bash tests/long/run_long.sh``)
+measures the steady rate of long jobs and the rate of whole jobs. It
 drives the top with the engine bench's stimulus package and model, and
 probes each lane's sequencer for the cycle in which a step starts and the
 cycle in which its write-back register is loaded. It runs one job of 8 paths
 and 3 steps, one path a lane, for the uncontended latency, and then two
 back-to-back jobs of 8,192 paths (1,024 a lane) and 50 steps with the
-standard parameters on all eight lanes. The steady rate counts the
+standard parameters on all eight lanes. ``+paths``, ``+steps`` and
+``+jobs`` change the shape, and ``+dt`` sets the step length in years, which
+is otherwise one year divided by the step count. The steady rate counts the
 write-backs of each job between its first and last eighth, so that path
-start-up, the payoff steps and the drain are left out. Latency is taken
-over steps that read their state.
+start-up, the payoff steps and the drain are left out. The whole-job rate
+counts each job from the later of its beat 3 and the previous result's last
+beat to its own last result beat. Latency is taken over steps that read
+their state.
 
-The run took 1,185,396 core cycles and 26 s on two CPUs (RTL of commit
-c32bce2). Both results matched the model, every lane wrote back 102,400
-steps, and 96.2% of the steps took the quadratic branch. The figures are
+The run took 1,185,396 core cycles (RTL of commit c32bce2, and again in run
+023 at commit 7f17b5a with the same figures). Both results matched the
+model, every lane wrote back 102,400 steps, and 96.2% of the steps took the quadratic branch. The figures are
 listed in the following table beside those of the sequencer's cycle model
 (Magdalena-MCE Specification, sections 3.6 and 6).
 
@@ -221,13 +229,45 @@ Uncontended latency                         85          83
 ==========================================  ==========  ==============
 
 A second seed gave the same steady rate, and one job of 4,096 paths and 32
-steps gave 694.5. Jobs of 4,096 paths and 8 steps ran at 679.7 over the
-whole job, because start-up and drain weigh more in short jobs, which is
-also why the 4-step jobs of ``workload`` give 671. The script fails when the
-run does not finish in ``LONG_TIMEOUT`` seconds (1,200 by default), when the
-bench fails, or when a figure is missing or the counts differ from the job's
-shape. It was seen to fail with ``+drop_result=2``, which discards the
-second result, and with ``LONG_TIMEOUT=5``.
+steps gave 694.5. The script fails when the run does not finish in
+``LONG_TIMEOUT`` seconds (1,200 by default), when the bench fails, or when a
+figure is missing or the counts differ from the job's shape. It was seen to
+fail with ``+drop_result=2``, which discards the second result, and with
+``LONG_TIMEOUT=5``.
+
+``bash tests/long/run_shapes.sh`` runs the bench on 14 shapes of the
+standard set with its step of 0.02 years, four jobs back to back of each
+after the short job, and fails when a run fails or a figure is missing (seen
+with ``LONG_TIMEOUT=1``). The whole-job rates of run 023 are listed in the
+following table. Up to 4 steps at most 0.2% of the steps take the
+exponential branch.
+
+=======  =====  ==================  ==================
+Paths    Steps  Whole job           Steady window
+=======  =====  ==================  ==================
+8,192    1      584.3               590.6
+8,192    2      642.5               647.4
+8,192    3      655.0               663.6
+8,192    4      662.6               673.3
+8,192    5      666.6               680.3
+8,192    6      672.0               686.0
+8,192    8      677.6               692.6
+8,192    50     691.8               694.6
+1,024    4      653.2               677.6
+4,096    4      660.0               672.6
+=======  =====  ==================  ==================
+
+The jobs of 4,096 and 8,192 paths with the same step count split a job's
+cycles into a cost for each path of a lane and a fixed cost for the job.
+A path of one step costs 13.56 cycles a lane, and each further step 11.5
+(48.10 cycles at 4 steps, 94.14 at 8), so a path's last step, which also
+computes the payoff, costs about two cycles more than the others. The fixed
+cost of a job, its start and its drain, is 133, 211, 198 and 312 cycles at
+1, 2, 4 and 8 steps. A stream of 4-step jobs of 8,192 paths therefore runs
+at 662.6 path steps per 1,000 cycles, below the 666 that holds within a
+job, and whole jobs reach 666 from 5 steps on. With the bench's default
+step of one year over the job (0.25 years, 82% quadratic steps) the same
+4-step shape gives 669.0.
 
 3 Unit Benches
 ==============
@@ -540,8 +580,9 @@ Run                      Revision 2 check
                          resets; ``ID`` in the first cycle after both resets
 ``access_resets``        ``LANE_ENABLE`` reads 0 right after a core reset and 6 cycles later
 ``random``               the mask reads 0 after a core reset in traffic and is written back
-``workload``             0xFF written at boot, before the timed window: 671 path steps per
-                         1,000 cycles, with the jobs' cycle counts of release 1.2
+``workload``             0xFF written at boot, before the timed window: the third job's
+                         extra paths at 671 path steps per 1,000 cycles, with the jobs'
+                         cycle counts of release 1.2
 ``csr_tb`` (unit)        reset values, the ``lane_enable`` output after core resets, and
                          ``LANE_ENABLE`` unchanged after each register reset
 =======================  ==============================================================

@@ -37,3 +37,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 022,mce_lane,sign-off,0.0319,0.000,0.0117,,0,8210,57041,"make signoff SIGNOFF_RELEASE=1 from a clean checkout of d722cbe (release 1.4), no fast-forward; final DEF equal to run 018's; release whole run SIGNOFF PASS; record 18/18"
 022,mce_top,sign-off,0.0178,0.000,0.0108,,0,3940,27721,"same run; final DEF equal to run 018's; release whole run SIGNOFF PASS; record 19/19; own checks pass, flat setup +25.2 ps, hold +37.8 (SS) +11.1 (FF)"
 022,mce_top_rev2,sign-off,0.0177,0.000,0.0108,,0,3940,27721,"same run; revision 2 in four masks, DEF equal to run 021's; 0 cells added/removed/moved/resized, 35 nets rerouted, 4 masks (V1, M2, V2, M3); release whole run SIGNOFF PASS; record 19/19 against run 021; own checks pass"
+023,mce_top,RTL simulation,,,,,,,,"long-job bench at 7f17b5a (tests/long/run_shapes.sh): 694.6 path steps per 1,000 cycles within 50-step jobs of 8,192 paths; whole jobs of the standard set 662.6 at 4 steps, 666.6 at 5; latency 85 uncontended, 91.1 mean loaded"
