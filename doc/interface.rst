@@ -269,7 +269,7 @@ Address   Name             Access  Reset         Content
 ``STATUS`` bit 0 is high from a job's start until its last result beat
 transfers, and bit 1 while a complete descriptor is in the input buffer,
 until the broadcast has sent it. Both bits are therefore set for about 20
-cycles after a job starts. Bits 31 to 24 follow the lanes' ``lane_error``
+cycles after an accepted job starts. Bits 31 to 24 follow the lanes' ``lane_error``
 outputs (section 5.2), so that a host can tell which lanes raised the flags
 that ``ERROR`` gathers. They stay set after the job's result until the
 lane's next start. ``JOBS`` counts when a result's last beat transfers.
